@@ -26,8 +26,8 @@ export CLOCK_PERIOD_PS SYNTH_VT CLOCK_GATE_MIN_FLOPS
 export CORE_UTILISATION ASPECT_RATIO CORE_WIDTH_UM CORE_HEIGHT_UM CORE_MARGIN_UM LADDER_X_FRACTION STORE_X_FRACTIONS MACRO_CHANNEL_UM
 export MACRO_HALO_UM MACRO_PIN_HALO_UM SHORT_ROW_UM PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL
 export CORE_STRAP_PITCH_UM TOP_STRAP_PITCH_UM MACRO_STRAP_PITCH_UM FEED_PITCH_UM MAX_STRAP_TRACK_SHARE
-export PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_MARGIN_PS
-export CLOCK_BALANCE_BUFFER CLOCK_BALANCE_STEP_PS CLOCK_BALANCE_OUTLIER_SHARE CTS_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER_UM CLOCK_WIRE_LAYERS MIN_CLOCK_ROUTING_LAYER CLOCK_SLEW_TARGET_PS HOLD_MARGIN_PS SCAN_HOLD_MARGIN_PS PORT_HOLD_MARGIN_PS HOLD_BUFFERS
+export PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_MARGIN_PS MAX_FANOUT
+export CLOCK_BALANCE_BUFFER CLOCK_BALANCE_STEP_PS CLOCK_BALANCE_OUTLIER_SHARE CTS_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER_UM CLOCK_WIRE_LAYERS MIN_CLOCK_ROUTING_LAYER CLOCK_SLEW_TARGET_PS CLOCK_BUFFER_SIZES CLOCK_LEAF_SLEW_PS CLOCK_SIZING_LATENCY_PS HOLD_MARGIN_PS SCAN_HOLD_MARGIN_PS PORT_HOLD_MARGIN_PS HOLD_BUFFERS
 export ROUTE_LAYER_ADJUSTMENTS ROUTE_SLEW_MARGIN_PCT ROUTE_ITERATIONS ECO_SETUP_MARGIN_PS MAX_SLEW_PS FILL_CELLS CELL_GDS GDS_ALLOW_EMPTY
 export RESULTS_DIR := $(RUN)
 export REPORTS_DIR := $(REPORTS)
@@ -36,7 +36,7 @@ export FUNC_SDC := constraints/pia_func.sdc
 export SHIFT_SDC := constraints/pia_shift.sdc
 export TMPDIR := /tmp
 
-.PHONY: all platform synth floorplan pdn place_global place ci-flow check-floorplan test-check-floorplan \
+.PHONY: all clock-power platform synth floorplan pdn place_global place ci-flow check-floorplan test-check-floorplan \
         picture readme-picture clean FORCE scan cts grt route eco final gds handoff views bump-points workload-vcd signoff ci test-model test-unit test-checks bench signoff-function signoff-early \
         unit-stat
 
@@ -123,21 +123,21 @@ $(RUN)/4_scan.odb: $(KEYS)/scan.md5
 scan: $(RUN)/4_scan.odb
 
 # DETAILED PLACEMENT AND REPAIR
-$(eval $(call content_key,place,$(RUN)/4_scan.odb flow/load.tcl flow/summary.tcl flow/place.tcl $(FUNC_SDC),$(SETUP_MARGIN_PS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)))
+$(eval $(call content_key,place,$(RUN)/4_scan.odb flow/load.tcl flow/summary.tcl flow/place.tcl $(FUNC_SDC),$(SETUP_MARGIN_PS) $(MAX_FANOUT) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)))
 $(RUN)/5_place.odb: $(KEYS)/place.md5
 	$(OPENROAD) -log $(LOGS)/5_place.log flow/place.tcl > /dev/null
 	cat $(REPORTS)/place_summary.txt
 place: $(RUN)/5_place.odb
 
 # CLOCK TREE AND HOLD REPAIR
-$(eval $(call content_key,cts,$(RUN)/5_place.odb flow/load.tcl flow/summary.tcl flow/cts.tcl flow/clock_balance.tcl $(FUNC_SDC),$(CLOCK_BALANCE_BUFFER) $(CLOCK_BALANCE_STEP_PS) $(CLOCK_BALANCE_OUTLIER_SHARE) $(CTS_BUFFER) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER_UM) $(CLOCK_WIRE_LAYERS) $(MIN_CLOCK_ROUTING_LAYER) $(CLOCK_SLEW_TARGET_PS) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(SCAN_HOLD_MARGIN_PS) $(HOLD_BUFFERS)))
+$(eval $(call content_key,cts,$(RUN)/5_place.odb flow/load.tcl flow/summary.tcl flow/cts.tcl flow/clock_balance.tcl $(FUNC_SDC),$(CLOCK_BALANCE_BUFFER) $(CLOCK_BALANCE_STEP_PS) $(CLOCK_BALANCE_OUTLIER_SHARE) $(CTS_BUFFER) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER_UM) $(CLOCK_WIRE_LAYERS) $(MIN_CLOCK_ROUTING_LAYER) $(CLOCK_SLEW_TARGET_PS) $(CLOCK_BUFFER_SIZES) $(CLOCK_LEAF_SLEW_PS) $(CLOCK_SIZING_LATENCY_PS) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(SCAN_HOLD_MARGIN_PS) $(HOLD_BUFFERS)))
 $(RUN)/6_cts.odb: $(KEYS)/cts.md5
 	$(OPENROAD) -log $(LOGS)/6_cts.log flow/cts.tcl > $(LOGS)/6_cts.out 2>&1 || { tail -5 $(LOGS)/6_cts.out; exit 1; }
 	cat $(REPORTS)/cts_summary.txt $(REPORTS)/cts_clock.txt
 cts: $(RUN)/6_cts.odb
 
 # GLOBAL ROUTE AND REPAIR
-$(eval $(call content_key,grt,$(RUN)/6_cts.odb flow/load.tcl flow/summary.tcl flow/grt.tcl flow/grt_shift.tcl $(FUNC_SDC) $(SHIFT_SDC),$(ROUTE_LAYER_ADJUSTMENTS) $(CLOCK_WIRE_LAYERS) $(MIN_CLOCK_ROUTING_LAYER) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(SCAN_HOLD_MARGIN_PS) $(PORT_HOLD_MARGIN_PS) $(ROUTE_SLEW_MARGIN_PCT)))
+$(eval $(call content_key,grt,$(RUN)/6_cts.odb flow/load.tcl flow/summary.tcl flow/grt.tcl flow/grt_shift.tcl $(FUNC_SDC) $(SHIFT_SDC),$(ROUTE_LAYER_ADJUSTMENTS) $(CLOCK_WIRE_LAYERS) $(MIN_CLOCK_ROUTING_LAYER) $(SETUP_MARGIN_PS) $(MAX_FANOUT) $(HOLD_MARGIN_PS) $(SCAN_HOLD_MARGIN_PS) $(PORT_HOLD_MARGIN_PS) $(ROUTE_SLEW_MARGIN_PCT)))
 $(RUN)/7_grt.odb: $(KEYS)/grt.md5
 	$(OPENROAD) -log $(LOGS)/7_grt.log flow/grt.tcl > $(LOGS)/7_grt.out 2>&1 || { tail -5 $(LOGS)/7_grt.out; exit 1; }
 	$(OPENROAD) -log $(LOGS)/7_grt_shift.log flow/grt_shift.tcl > $(LOGS)/7_grt_shift.out 2>&1 || { tail -5 $(LOGS)/7_grt_shift.out; exit 1; }
@@ -312,8 +312,15 @@ signoff: $(RUN)/9_final.gds $(RUN)/3_bump_points.toml $(SRAM_POWER_VIEWS) $(HAND
 	DB=$(RUN)/9_final.odb SPEF=$(RUN)/9_final.spef $(OPENROAD) signoff/scripts/clock_report.tcl || failed="$$failed clock_report"; \
 	WORKLOAD_LOG=$(RUN)/workload.log VCD=$(RUN)/workload.vcd \
 	  DB=$(RUN)/9_final.odb SDC=$(FUNC_SDC) SPEF=$(RUN)/9_final.spef $(OPENROAD) signoff/scripts/idle_power.tcl || failed="$$failed idle_power"; \
+	$(MAKE) --no-print-directory clock-power || failed="$$failed clock_power"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every check passed"
+
+# Clock tree power by kind and depth, from the power by instance of the sign-off run
+clock-power: $(RUN)/9_final.odb
+	TREE_DB=$(RUN)/9_final.odb TREE_REPORT=$(REPORTS)/clock_tree.tsv $(OPENROAD) flow/clock_tree_report.tcl > $(LOGS)/clock_tree.log
+	$(PYTHON) flow/clock_power_report.py $(REPORTS)/clock_tree.tsv $(SIGNOFF_OUT)/power/instances.tsv > $(REPORTS)/clock_power.txt
+	head -n 10 $(REPORTS)/clock_power.txt
 
 # CI
 # Runs through global placement, then fails on an unconstrained endpoint, a constraint that

@@ -90,6 +90,22 @@ proc clock_tree_trim {node target step} {
   }
 }
 
+# A location in microns inside the core. The tree builder can leave a buffer just outside it before
+# legalisation, and insert_buffer stops on a negative coordinate.
+proc core_point {x y} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set inside_x [expr {min(max($x, [$core xMin]), [$core xMax])}]
+  set inside_y [expr {min(max($y, [$core yMin]), [$core yMax])}]
+  if {$inside_x != $x || $inside_y != $y} {
+    puts [format "clock_balance: pad location %.3f %.3f moved into the core" [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+  set x $inside_x
+  set y $inside_y
+  return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
 # Pad each early subtree at its input, from the top down, counting what is added above it. Registers
 # that share a net with a later subtree get a buffer of their own.
 proc clock_tree_pad {node target step offset cell} {
@@ -107,8 +123,7 @@ proc clock_tree_pad {node target step offset cell} {
       incr sum_y [$box yMin]
     }
     set count [expr {int(floor(($target - $latest - $offset) / $step + 0.5))}]
-    set location [list [expr {$sum_x / [llength $clock_sinks($node)] / double($dbu)}] \
-                       [expr {$sum_y / [llength $clock_sinks($node)] / double($dbu)}]]
+    set location [core_point [expr {$sum_x / [llength $clock_sinks($node)]}] [expr {$sum_y / [llength $clock_sinks($node)]}]]
     set loads {}
     foreach pin $clock_sinks($node) { lappend loads [get_pins $pin] }
     for {set i 0} {$i < $count} {incr i} {
@@ -126,7 +141,7 @@ proc clock_tree_pad {node target step offset cell} {
         lassign [[$block findInst $child] getLocation] x y
         for {set i 0} {$i < $count} {incr i} {
           insert_buffer -load_pins [get_pins $clock_input($child)] -buffer_cell $cell \
-            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -location [core_point $x $y] \
             -buffer_name clock_balance_$clock_padded -net_name clock_balance_net_$clock_padded
           incr clock_padded
         }

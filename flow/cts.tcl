@@ -155,6 +155,159 @@ foreach group $groups {
 }
 puts "cts: $index buffers for [llength $far] register clock pins over $limit ps of slew"
 
+# LEAF BUFFER SIZES
+# The tree builder uses one buffer for every level, so a leaf buffer for four registers is as large as
+# the root's. Each buffer that drives registers takes the smallest size whose loads see no more than the
+# leaf slew at SS and whose latest register stays within the latency bound, which is the balancing
+# target of the unsized tree. Later leaves would cost every clock gate enable the same time, and the
+# unit gates had only 77 ps to spare (R16). Buffers above the leaves keep their size, because smaller
+# ones there slowed every edge below them and moved the latest registers out by 110 to 150 ps.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set clock_cells {}
+set clock_children [dict create]
+set queue [list [list [[$block findBTerm clk] getNet] "" 0]]
+while {[llength $queue]} {
+  lassign [lindex $queue 0] net parent depth
+  set queue [lrange $queue 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+    if {[regexp {^(SDF|DFF)} $master]} {
+      if {$parent ne ""} { dict lappend clock_children $parent [list $pin ""] }
+      continue
+    }
+    if {!([string match BUF* $master] || ([string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"))} continue
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      set output_pin "[$inst getName]/[[$output getMTerm] getName]"
+      lappend clock_cells [list [$inst getName] $depth $pin $output_pin]
+      if {$parent ne ""} { dict lappend clock_children $parent [list $pin [$inst getName]] }
+      lappend queue [list [$output getNet] [$inst getName] [expr {$depth + 1}]]
+    }
+  }
+}
+
+# The timer does not move clock arrivals after replace_cell, so arrivals are read once here and each
+# trial size is judged by its own arc delay, which it does update.
+set arrivals {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival ne "" && $arrival ne "INF" && $arrival ne "-INF"} { lappend arrivals $arrival }
+}
+set arrivals [lsort -real $arrivals]
+set latency_bound [expr {[lindex $arrivals [expr {int(floor([llength $arrivals] * (1.0 - $::env(CLOCK_BALANCE_OUTLIER_SHARE))))}]] \
+  + $::env(CLOCK_SIZING_LATENCY_PS)}]
+puts [format "cts: unsized tree, registers %.1f to %.1f ps, latency bound %.1f ps" [lindex $arrivals 0] [lindex $arrivals end] $latency_bound]
+set wire [dict create]
+foreach entry $clock_cells {
+  lassign $entry name depth input_pin output_pin
+  set start [get_property [get_pins $output_pin] arrival_max_rise]
+  dict set clock_input_arrival $name [get_property [get_pins $input_pin] arrival_max_rise]
+  if {![dict exists $clock_children $name]} continue
+  foreach child [dict get $clock_children $name] {
+    set arrival [get_property [get_pins [lindex $child 0]] arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} continue
+    dict set wire [lindex $child 0] [expr {$arrival - $start}]
+  }
+}
+
+proc load_slew {pin} {
+  set worst 0.0
+  foreach load [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $load slew_max])}]
+  }
+  return $worst
+}
+
+# Delay from a cell's input to its latest register, through children already sized
+proc latency_below {name input_pin output_pin} {
+  global clock_children wire below
+  set latest -1e9
+  if {[dict exists $clock_children $name]} {
+    foreach child [dict get $clock_children $name] {
+      lassign $child pin child_name
+      if {![dict exists $wire $pin]} continue
+      set rest 0.0
+      if {$child_name ne ""} {
+        if {![info exists below($child_name)]} continue
+        set rest $below($child_name)
+      }
+      set latest [expr {max($latest, [dict get $wire $pin] + $rest)}]
+    }
+  }
+  if {$latest < -1e8} { return $latest }
+  set delay 0.0
+  foreach edge [get_timing_edges -from [get_pins $input_pin] -to [get_pins $output_pin]] {
+    set delay [expr {max($delay, [get_property $edge delay_max_rise])}]
+  }
+  return [expr {$latest + $delay}]
+}
+
+set sizes $::env(CLOCK_BUFFER_SIZES)
+set sizing_slew $::env(CLOCK_LEAF_SLEW_PS)
+set resized 0
+foreach entry [lsort -integer -decreasing -index 1 $clock_cells] {
+  lassign $entry name depth input_pin output_pin
+  set cell [get_cells $name]
+  set original [get_property $cell ref_name]
+  set start [dict get $clock_input_arrival $name]
+  set leaf 0
+  if {[dict exists $clock_children $name]} {
+    foreach child [dict get $clock_children $name] {
+      if {[lindex $child 1] eq ""} { set leaf 1 }
+    }
+  }
+  if {$leaf && [string match BUF* $original]} {
+    set chosen $original
+    foreach size $sizes {
+      if {$size eq $original} break
+      replace_cell $cell $size
+      if {[load_slew $output_pin] <= $sizing_slew && $start + [latency_below $name $input_pin $output_pin] <= $latency_bound} {
+        set chosen $size
+        break
+      }
+    }
+    if {[get_property $cell ref_name] ne $chosen} { replace_cell $cell $chosen }
+    if {$chosen ne $original} { incr resized }
+  }
+  set latency [latency_below $name $input_pin $output_pin]
+  if {$latency > -1e8} { set below($name) $latency }
+}
+set buffers 0
+set sized [dict create]
+foreach entry $clock_cells {
+  set master [get_property [get_cells [lindex $entry 0]] ref_name]
+  if {[string match BUF* $master]} {
+    incr buffers
+    dict incr sized $master
+  }
+}
+puts "cts: $buffers clock buffers, $resized leaf buffers resized, sizes $sized"
+foreach pass {1 2 3 4 5} {
+  set stepped 0
+  foreach entry $clock_cells {
+    lassign $entry name depth input_pin output_pin
+    set master [get_property [get_cells $name] ref_name]
+    set index [lsearch -exact $sizes $master]
+    if {$index < 0 || $index == [llength $sizes] - 1 || [load_slew $output_pin] <= $limit} continue
+    replace_cell [get_cells $name] [lindex $sizes [expr {$index + 1}]]
+    incr stepped
+  }
+  puts "cts: sizing pass $pass, $stepped clock buffers stepped up"
+  if {!$stepped} break
+}
+estimate_parasitics -placement
+set arrivals {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival ne "" && $arrival ne "INF" && $arrival ne "-INF"} { lappend arrivals $arrival }
+}
+set arrivals [lsort -real $arrivals]
+puts [format "cts: sized tree, registers %.1f to %.1f ps" [lindex $arrivals 0] [lindex $arrivals end]]
+
 # CLOCK BALANCE
 source $::env(FLOW_DIR)/clock_balance.tcl
 

@@ -34,14 +34,25 @@ module pia_price_tracker (
     logic [31:0] customer [16];
     logic [31:0] professional [16];
 
+    // Each auction's row has its own clock gate, opened by a reset, a clear or a set of that row. On the
+    // unit clock the 1,024 occupancy flops took 1.0 mW at the workload (R16), though a row changes only
+    // on an insert or a teardown. scan_en reaches the test enable when scan is inserted.
     for (genvar a = 0; a < 16; a++) begin : g_auction
         logic clear;
         logic set;
+        logic row_clk;
 
         assign clear = clear_valid && clear_auction == a;
         assign set = set_valid && set_auction == a;
 
-        always_ff @(posedge clk) begin
+        pia_clock_gate u_gate (
+            .clk,
+            .enable(rst || clear || set),
+            .test_enable(1'b0),
+            .gated_clk(row_clk)
+        );
+
+        always_ff @(posedge row_clk) begin
             if (rst || clear) begin
                 customer[a] <= '0;
                 professional[a] <= '0;

@@ -29,7 +29,7 @@ lib = "build/platform/power/fakeram_256x64.lib"
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched by location after global placement"
+reason = "scan chains are stitched after global placement, grouped by clock net and then ordered by location"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -137,6 +137,13 @@ reason = "the slave answers only OKAY (00) and SLVERR (10)"
 what = "constant_output"
 names = ["fill_data[125]", "fill_data[189]", "fill_data[253]"]
 reason = "initiator and end records (kinds 1 and 3) are packed only into record 0, so the low kind bit of records 1 to 3 is always 0"
+
+# POWER GOAL
+# Release 1.1 takes 12% off the standard cells' 14.67 mW of release 1.0 at the workload. The SRAMs'
+# 24.08 mW stays, so the block's figure is at most 37.0 mW.
+[[goal]]
+figure = "power_mw"
+max = 37.0
 
 # The release's abstract and timing models, written by make views
 [[rebuilt]]

@@ -5,6 +5,20 @@ out=$root/build/unit
 mkdir -p "$out"
 misses=0
 
+# CLOCK GATE MODEL
+# The tracker and the free-block manager gate their rows with the kit's ICG cell. The kit ships only the
+# R flavour of its model, whose delayed_* nets come from a specify block that Verilator ignores.
+kit_model=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+gate_model=$out/ICGx2_ASAP7_75t_L.v
+{
+    awk '/^primitive altos_latch /{found=1} found{print} /^endprimitive/{if (found) exit}' "$kit_model"
+    awk '/^module ICGx2_ASAP7_75t_R /,/^endmodule/' "$kit_model" |
+        sed -e 's/ICGx2_ASAP7_75t_R/ICGx2_ASAP7_75t_L/' -e '/specify/,/endspecify/d' \
+            -e 's/wire delayed_ENA, delayed_SE, delayed_CLK;/wire delayed_ENA = ENA, delayed_SE = SE, delayed_CLK = CLK;/'
+} > "$gate_model"
+grep -q "^module ICGx2_ASAP7_75t_L" "$gate_model" || { echo "MISS no clock gate model from $kit_model"; exit 1; }
+gate_files=("$gate_model" "$root/rtl/pia_clock_gate.sv")
+
 build() {
     local name=$1
     shift
@@ -78,7 +92,7 @@ run_bench() {
 
 # SWEEP SEQUENCER
 if build pia_sweep "$root/tests/unit/pia_sweep_tb.sv" "$root/rtl/pia_sweep.sv" "$root/rtl/pia_price_tracker.sv" \
-        "$root/rtl/pia_lane.sv" "$root/rtl/pia_fill_out.sv"; then
+        "$root/rtl/pia_lane.sv" "$root/rtl/pia_fill_out.sv" "${gate_files[@]}"; then
     for seed in 1 2; do
         run pia_sweep pass +seed=$seed +stall=40
     done
@@ -98,13 +112,13 @@ fi
 # INSERT PATH AND TRACKER
 insert_files=("$root/rtl/pia_ingress.sv" "$root/rtl/pia_free_blocks.sv" "$root/rtl/pia_ladder.sv" "$root/rtl/pia_store.sv"
               "$root/rtl/pia_price_tracker.sv" "$root/rtl/pia_ladder_ram.sv" "$root/rtl/pia_store_ram.sv"
-              "$root"/sim/macros/*.v)
+              "$root"/sim/macros/*.v "${gate_files[@]}")
 if build pia_ingress "$root/tests/unit/pia_ingress_tb.sv" "${insert_files[@]}"; then
     for seed in 1 2 3; do
         run_bench pia_ingress +seed=$seed
     done
 fi
-if build pia_price_tracker "$root/tests/unit/pia_price_tracker_tb.sv" "$root/rtl/pia_price_tracker.sv"; then
+if build pia_price_tracker "$root/tests/unit/pia_price_tracker_tb.sv" "$root/rtl/pia_price_tracker.sv" "${gate_files[@]}"; then
     for seed in 1 2; do
         run_bench pia_price_tracker +seed=$seed
     done
