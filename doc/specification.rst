@@ -313,7 +313,7 @@ Logic is below the synthesis count, because timing-driven global placement remov
 Clock gating
 ------------
 
-At least 90% of flops sit behind a clock gate. Each unit and each lane has a gate high in the tree, near the root, whose enable is decoded from registered state a cycle ahead (a response in the insert pipeline, a command or sweep in progress, lane items in flight, a beat held at the output, or the domain's reset), so that it settles long before the gated edge at the slow corner. Synthesis adds leaf gates for registers with enables. The data registers of each input link sit on a leaf gate enabled by the pin valid and the ready register, so the first transfer after an idle stretch is captured. Only the input valid registers, the phase register, the reset synchroniser and the activity state run ungated.
+At least 90% of flops sit behind a clock gate. Each unit and each lane has a gate high in the tree, near the root, whose enable is decoded from registered state a cycle ahead (a response in the insert pipeline, a command or sweep in progress, lane items in flight, a beat held at the output, or the domain's reset), so that it settles long before the gated edge at the slow corner. Synthesis adds leaf gates for registers with enables. It gates only an enable shared by at least four flops, so the tail counts (two-bit fields written by type) and the occupancy bits (one bit a set) would take every edge of their unit clock. The RTL therefore gives each row of eight tail counts (32 flops) and each auction's occupancy row (64 flops) a gate of its own, opened only by a write to that row, or for occupancy also by a clear or the reset. On R16 those 3,072 flops took 3.1 mW of the 5.05 mW of flop power at the workload, and their leaves most of the free-block manager's 3.2 mW of clock tree. The data registers of each input link sit on a leaf gate enabled by the pin valid and the ready register, so the first transfer after an idle stretch is captured. Only the input valid registers, the phase register, the reset synchroniser and the activity state run ungated.
 
 Clock tree
 ----------
@@ -323,6 +323,8 @@ The tree builder gives each gated net a separate subtree and balances the subtre
 - Buffers for the SRAMs and for far registers hang below a leaf. Each is moved up the tree while its loads are later than the target.
 - Delay buffers of the tree builder whose whole subtree is late are removed, from the top down.
 - Every subtree that is early is padded at its input with ``BUFx4`` cells, from the top down, so that one cell serves all the registers below it. Registers that share a net with a later subtree get a separate buffer.
+
+The tree builder uses ``BUFx12`` at every level. Before balancing, each buffer that drives registers is therefore resized to the smallest of ``BUFx2`` to ``BUFx12`` whose loads see at most 50 ps of slew at SS and whose latest register is no later than the balancing target of the unsized tree. A later leaf would take the same time from every clock gate enable, and the unit gates had only 77 ps to spare on R16. Buffers above the leaves keep their size. Resizing them too on R16's tree saved another 1.2 mW, but the smaller buffers slowed the edge into every cell below, and the latest registers moved out by 110 to 150 ps.
 
 Three rounds correct the error in the estimated buffer delays. The unit and lane gates keep their place directly below the root buffers, and padding above a gate only delays the gated edge, so their enables keep the margin that the gating report shows.
 
@@ -367,7 +369,7 @@ Hold is repaired in ``func`` in the tree and global-route stages, and again in `
 Slew margins
 ~~~~~~~~~~~~
 
-Electrical repair keeps all pins 10% below the Liberty slew limit of 320 ps, on the placement estimate in the place stage and on the global-route estimate in the global-route stage. Setup repair then clones and resizes cells, and the global-route stage therefore repairs once more afterwards, with a 25% slew margin and a fanout of at most 32 (the scan-enable leaves' bound). R09, without that last repair, had one buffer net of 61 loads and 150 um of wire at 195 ps on the placement estimate and 333 ps once extracted.
+Electrical repair keeps all pins 10% below the Liberty slew limit of 320 ps, on the placement estimate in the place stage and on the global-route estimate in the global-route stage. Both repairs split nets of more than 32 loads (the scan-enable leaves' bound). Setup repair then clones and resizes cells, and the global-route stage therefore repairs once more afterwards, with a 25% slew margin. Until release 1.1 the fanout bound was stated here but not set, and R16 routed 389 nets of 32 or more loads. The worst of them reached 293 ps at FF on a repair buffer with 83 loads. R09, without that last repair, had one buffer net of 61 loads and 150 um of wire at 195 ps on the placement estimate and 333 ps once extracted.
 
 Floorplan
 ---------

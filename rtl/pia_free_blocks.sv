@@ -46,7 +46,7 @@ module pia_free_blocks (
     logic [255:0] free_map;
     logic [3:0]   owner [256];
     logic [7:0]   next_block [256];
-    logic [31:0]  tail_rows [64];      // eight {professional, customer} counts of slots used less one, by {auction, tick}
+    logic [3:0]   tail_count [512];    // {professional, customer} slots used less one, by {auction, tick}
 
     // RELEASE AND TAKE
     logic [255:0] offered;
@@ -130,15 +130,15 @@ module pia_free_blocks (
 
     assign tail_read_address = tail_lookup ? {tail_auction, tail_tick} : {sweep_auction, sweep_tick};
     assign tail_write_address = {tail_auction, tail_tick};
-    assign tail_pair = tail_rows[tail_read_address[8:3]][4*tail_read_address[2:0] +: 4];
+    assign tail_pair = tail_count[tail_read_address];
 
     // Each row of eight counts has its own clock gate, opened only by a write to that row. Clocked on
     // every edge of the unit clock, the 2,048 count flops took 2.1 mW, and with their clock tree about
     // half of the standard cells' power at the workload (R16). scan_en reaches the test enable when scan
-    // is inserted, as for the gates that synthesis adds.
+    // is inserted, as for the gates that synthesis adds. Each count is written at a constant index,
+    // because signoff's Yosys read of a variable part-select in these rows failed the bench.
     for (genvar row = 0; row < 64; row++) begin : g_tail_row
-        logic        row_clk;
-        logic [31:0] counts;
+        logic row_clk;
 
         pia_clock_gate u_gate (
             .clk,
@@ -147,17 +147,21 @@ module pia_free_blocks (
             .gated_clk(row_clk)
         );
 
-        always_ff @(posedge row_clk) begin
-            if (tail_write && tail_write_address[8:3] == 6'(row)) begin
-                if (tail_type) begin
-                    counts[4*tail_write_address[2:0] + 2 +: 2] <= tail_value[1:0] - 2'd1;
-                end else begin
-                    counts[4*tail_write_address[2:0] +: 2] <= tail_value[1:0] - 2'd1;
+        for (genvar entry = 0; entry < 8; entry++) begin : g_entry
+            logic [3:0] pair;
+
+            always_ff @(posedge row_clk) begin
+                if (tail_write && tail_write_address == 9'(8 * row + entry)) begin
+                    if (tail_type) begin
+                        pair[3:2] <= tail_value[1:0] - 2'd1;
+                    end else begin
+                        pair[1:0] <= tail_value[1:0] - 2'd1;
+                    end
                 end
             end
-        end
 
-        assign tail_rows[row] = counts;
+            assign tail_count[8 * row + entry] = pair;
+        end
     end
 
     assign tail_used_less_one = tail_type ? tail_pair[3:2] : tail_pair[1:0];

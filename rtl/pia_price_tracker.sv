@@ -31,16 +31,20 @@ module pia_price_tracker (
 );
 
     // OCCUPANCY
+    // Each auction's row has its own clock gate, opened by a reset, a clear or a set of that row. On the
+    // unit clock the 1,024 occupancy flops took 1.0 mW at the workload (R16), though a row changes only
+    // on an insert or a teardown. scan_en reaches the test enable when scan is inserted. The rows are
+    // kept apart from the read arrays, which synthesis would otherwise take for a memory written on 16
+    // clocks.
     logic [31:0] customer [16];
     logic [31:0] professional [16];
 
-    // Each auction's row has its own clock gate, opened by a reset, a clear or a set of that row. On the
-    // unit clock the 1,024 occupancy flops took 1.0 mW at the workload (R16), though a row changes only
-    // on an insert or a teardown. scan_en reaches the test enable when scan is inserted.
     for (genvar a = 0; a < 16; a++) begin : g_auction
-        logic clear;
-        logic set;
-        logic row_clk;
+        logic        clear;
+        logic        set;
+        logic        row_clk;
+        logic [31:0] customer_row;
+        logic [31:0] professional_row;
 
         assign clear = clear_valid && clear_auction == a;
         assign set = set_valid && set_auction == a;
@@ -54,16 +58,19 @@ module pia_price_tracker (
 
         always_ff @(posedge row_clk) begin
             if (rst || clear) begin
-                customer[a] <= '0;
-                professional[a] <= '0;
+                customer_row <= '0;
+                professional_row <= '0;
             end else if (set) begin
                 if (set_type) begin
-                    professional[a][set_tick] <= 1'b1;
+                    professional_row[set_tick] <= 1'b1;
                 end else begin
-                    customer[a][set_tick] <= 1'b1;
+                    customer_row[set_tick] <= 1'b1;
                 end
             end
         end
+
+        assign customer[a] = customer_row;
+        assign professional[a] = professional_row;
     end
 
     // QUERY
