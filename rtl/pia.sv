@@ -370,6 +370,7 @@ module pia #(
         .query_tick,
         .query_customer,
         .query_professional,
+        .set_request(tail_lookup),
         .set_valid,
         .set_auction,
         .set_tick,

@@ -136,13 +136,15 @@ module pia_free_blocks (
     // every edge of the unit clock, the 2,048 count flops took 2.1 mW, and with their clock tree about
     // half of the standard cells' power at the workload (R16). scan_en reaches the test enable when scan
     // is inserted, as for the gates that synthesis adds. Each count is written at a constant index,
-    // because signoff's Yosys read of a variable part-select in these rows failed the bench.
+    // because signoff's Yosys read of a variable part-select in these rows failed the bench. The gate
+    // opens on any response at I1 for the row (tail_lookup), a superset of its writes, because the
+    // accept decision is the longest path of the design and an ICG needs its enable earlier than a flop.
     for (genvar row = 0; row < 64; row++) begin : g_tail_row
         logic row_clk;
 
         pia_clock_gate u_gate (
             .clk,
-            .enable(tail_write && tail_write_address[8:3] == 6'(row)),
+            .enable(tail_lookup && tail_write_address[8:3] == 6'(row)),
             .test_enable(1'b0),
             .gated_clk(row_clk)
         );

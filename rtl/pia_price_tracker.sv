@@ -8,6 +8,7 @@ module pia_price_tracker (
     input  logic [4:0] query_tick,
     output logic       query_customer,
     output logic       query_professional,
+    input  logic       set_request,      // a response at I1, which may set a bit of its auction
     input  logic       set_valid,
     input  logic [3:0] set_auction,
     input  logic [4:0] set_tick,
@@ -31,11 +32,12 @@ module pia_price_tracker (
 );
 
     // OCCUPANCY
-    // Each auction's row has its own clock gate, opened by a reset, a clear or a set of that row. On the
-    // unit clock the 1,024 occupancy flops took 1.0 mW at the workload (R16), though a row changes only
-    // on an insert or a teardown. scan_en reaches the test enable when scan is inserted. The rows are
-    // kept apart from the read arrays, which synthesis would otherwise take for a memory written on 16
-    // clocks.
+    // Each auction's row has its own clock gate, opened by a reset, a clear or a response at I1 for the
+    // auction. On the unit clock the 1,024 occupancy flops took 1.0 mW at the workload (R16), though a
+    // row changes only on an insert or a teardown. The gate takes the response rather than the set,
+    // because the accept decision is the longest path of the design and an ICG needs its enable earlier
+    // than a flop. scan_en reaches the test enable when scan is inserted. The rows are kept apart from
+    // the read arrays, which synthesis would otherwise take for a memory written on 16 clocks.
     logic [31:0] customer [16];
     logic [31:0] professional [16];
 
@@ -51,7 +53,7 @@ module pia_price_tracker (
 
         pia_clock_gate u_gate (
             .clk,
-            .enable(rst || clear || set),
+            .enable(rst || clear || (set_request && set_auction == a)),
             .test_enable(1'b0),
             .gated_clk(row_clk)
         );

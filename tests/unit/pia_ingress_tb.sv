@@ -118,6 +118,9 @@ module pia_ingress_tb;
     assign command_ready = 1'b1;
 
     pia_ingress u_ingress (.*, .busy(ingress_busy));
+    logic        set_request;
+
+    assign set_request = tail_lookup;
     pia_price_tracker u_tracker (.*);
     pia_free_blocks u_free_blocks (.*);
     pia_ladder u_ladder (.*, .busy(ladder_busy));

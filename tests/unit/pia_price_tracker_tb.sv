@@ -9,6 +9,7 @@ module pia_price_tracker_tb;
     always #0.588 clk = !clk;
 
     logic       set_valid = 1'b0;
+    logic       set_request = 1'b0;   // a superset of set_valid, as at I1
     logic [3:0] set_auction = '0;
     logic [4:0] set_tick = '0;
     logic       set_type = 1'b0;
@@ -87,6 +88,7 @@ module pia_price_tracker_tb;
 
             @(negedge clk);
             set_valid = $urandom_range(0, 99) < 30;
+            set_request = set_valid || $urandom_range(0, 99) < 20;
             set_auction = 4'($urandom_range(0, 3));
             set_tick = 5'($urandom);
             set_type = 1'($urandom);

@@ -99,7 +99,7 @@ module pia_sweep_tb;
     pia_price_tracker u_tracker (
         .clk, .rst,
         .query_auction(4'd0), .query_tick(5'd0), .query_customer, .query_professional,
-        .set_valid, .set_auction, .set_tick, .set_type,
+        .set_request(set_valid), .set_valid, .set_auction, .set_tick, .set_type,
         .search_valid, .search_auction, .search_side, .search_first, .search_tick,
         .result_valid, .result_found, .result_tick, .result_customer, .result_professional,
         .clear_valid, .clear_auction
