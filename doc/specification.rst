@@ -1,7 +1,7 @@
 Inhassoro-PIA specification
 ===========================
 
-Inhassoro-PIA (``pia``) is the price-improvement auction engine of the options matching ASIC. The chip carries eight of them, one per matching partition of option classes. An engine holds up to 16 open auctions of 32 price ticks each. It takes auction commands and responses from the west, keeps each auction's responses in a price ladder, and on a close sweeps the ladder from the best price outward and sends fill records east to the trade reporter. It is a flat block in ASAP7 on a seven-layer stack (M1 to M7), clocked at 850 MHz, with eight SRAM macros and 83,665 standard cells after synthesis, against an early estimate of about 48,000.
+Inhassoro-PIA (``pia``) is the price-improvement auction engine of the options matching ASIC. The chip carries eight of them, one per matching partition of option classes. An engine holds up to 16 open auctions of 32 price ticks each. It takes auction commands and responses from the west, keeps each auction's responses in a price ladder, and on a close sweeps the ladder from the best price outward and sends fill records east to the trade reporter. It is a flat block in ASAP7 on a seven-layer stack (M1 to M7), clocked at 850 MHz, with eight SRAM macros and 82,569 standard cells after synthesis, against an early estimate of about 48,000.
 
 What is seen at the ports, the formats and the allocation rules are given in the Inhassoro-PIA interface document. This document gives the design behind them.
 
@@ -217,7 +217,7 @@ The register map, ``CONFIG_INFO`` included, is in the interface document.
 Size
 ----
 
-Synthesis with two lanes gives 83,665 standard cells in 10,723 um2, of which 14,427 are flops and 969 are clock gates, in addition to the eight macros (``synth_cells.txt`` of R18 at 5df32a8). This replaces the early estimate of 48,000 cells. No logic was added or removed to reach this figure. Release 1.0 gave 80,603 cells with 889 gates (R15 at 2434929). The 80 row gates of release 1.1 came with 3,062 cells, most of them the write decode of each tail count at its own constant index. The first synthesis (R02) gave 82,648 cells. The present script maps flop arrays before the memory passes and lets registers start at 0 while it optimises, so that every register of the RTL keeps its name and its next state, and it gives 2,045 fewer cells.
+Synthesis with two lanes gives 82,569 standard cells in 10,662 um2, of which 14,427 are flops and 969 are clock gates, in addition to the eight macros (``synth_cells.txt`` of R18 at 961b814). This replaces the early estimate of 48,000 cells. No logic was added or removed to reach this figure. Release 1.0 gave 80,603 cells with 889 gates (R15 at 2434929). The 80 row gates of release 1.1 came with 1,966 cells, most of them the write decode of each tail count at its own constant index. The first synthesis (R02) gave 82,648 cells. The present script maps flop arrays before the memory passes and lets registers start at 0 while it optimises, so that every register of the RTL keeps its name and its next state, and it gives 2,045 fewer cells.
 
 The split by unit below is from a second synthesis of the same RTL with the same libraries and the first synthesis's mapping steps, but with the hierarchy kept (``make unit-stat``, report ``unit_stat.txt``, run at 484a7ab). Each row includes the wrappers of the unit and leaves out the macros. It is compared with the first flat synthesis, which used the same steps.
 

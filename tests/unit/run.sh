@@ -124,6 +124,14 @@ if build pia_price_tracker "$root/tests/unit/pia_price_tracker_tb.sv" "$root/rtl
     done
 fi
 
+# FREE BLOCKS TAIL COUNTS
+if build pia_free_blocks "$root/tests/unit/pia_free_blocks_tb.sv" "$root/rtl/pia_free_blocks.sv" "${gate_files[@]}"; then
+    for seed in 1 2; do
+        run pia_free_blocks pass +seed=$seed
+    done
+    run pia_free_blocks fail +seed=1 +break=reject
+fi
+
 if [ "$misses" -ne 0 ]; then
     echo "$misses missed"
     exit 1
