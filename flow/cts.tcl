@@ -164,8 +164,8 @@ puts "cts: $index buffers for [llength $far] register clock pins over $limit ps 
 # ones there slowed every edge below them and moved the latest registers out by 110 to 150 ps.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set clock_cells {}
-set clock_children [dict create]
+set sizing_cells {}
+set sizing_children [dict create]
 set queue [list [list [[$block findBTerm clk] getNet] "" 0]]
 while {[llength $queue]} {
   lassign [lindex $queue 0] net parent depth
@@ -176,15 +176,15 @@ while {[llength $queue]} {
     set master [[$inst getMaster] getName]
     set pin "[$inst getName]/[[$iterm getMTerm] getName]"
     if {[regexp {^(SDF|DFF)} $master]} {
-      if {$parent ne ""} { dict lappend clock_children $parent [list $pin ""] }
+      if {$parent ne ""} { dict lappend sizing_children $parent [list $pin ""] }
       continue
     }
     if {!([string match BUF* $master] || ([string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"))} continue
     foreach output [$inst getITerms] {
       if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
       set output_pin "[$inst getName]/[[$output getMTerm] getName]"
-      lappend clock_cells [list [$inst getName] $depth $pin $output_pin]
-      if {$parent ne ""} { dict lappend clock_children $parent [list $pin [$inst getName]] }
+      lappend sizing_cells [list [$inst getName] $depth $pin $output_pin]
+      if {$parent ne ""} { dict lappend sizing_children $parent [list $pin [$inst getName]] }
       lappend queue [list [$output getNet] [$inst getName] [expr {$depth + 1}]]
     }
   }
@@ -201,16 +201,16 @@ set arrivals [lsort -real $arrivals]
 set latency_bound [expr {[lindex $arrivals [expr {int(floor([llength $arrivals] * (1.0 - $::env(CLOCK_BALANCE_OUTLIER_SHARE))))}]] \
   + $::env(CLOCK_SIZING_LATENCY_PS)}]
 puts [format "cts: unsized tree, registers %.1f to %.1f ps, latency bound %.1f ps" [lindex $arrivals 0] [lindex $arrivals end] $latency_bound]
-set wire [dict create]
-foreach entry $clock_cells {
+set sizing_wire [dict create]
+foreach entry $sizing_cells {
   lassign $entry name depth input_pin output_pin
   set start [get_property [get_pins $output_pin] arrival_max_rise]
-  dict set clock_input_arrival $name [get_property [get_pins $input_pin] arrival_max_rise]
-  if {![dict exists $clock_children $name]} continue
-  foreach child [dict get $clock_children $name] {
+  dict set sizing_input_arrival $name [get_property [get_pins $input_pin] arrival_max_rise]
+  if {![dict exists $sizing_children $name]} continue
+  foreach child [dict get $sizing_children $name] {
     set arrival [get_property [get_pins [lindex $child 0]] arrival_max_rise]
     if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} continue
-    dict set wire [lindex $child 0] [expr {$arrival - $start}]
+    dict set sizing_wire [lindex $child 0] [expr {$arrival - $start}]
   }
 }
 
@@ -224,18 +224,18 @@ proc load_slew {pin} {
 
 # Delay from a cell's input to its latest register, through children already sized
 proc latency_below {name input_pin output_pin} {
-  global clock_children wire below
+  global sizing_children sizing_wire sizing_below
   set latest -1e9
-  if {[dict exists $clock_children $name]} {
-    foreach child [dict get $clock_children $name] {
+  if {[dict exists $sizing_children $name]} {
+    foreach child [dict get $sizing_children $name] {
       lassign $child pin child_name
-      if {![dict exists $wire $pin]} continue
+      if {![dict exists $sizing_wire $pin]} continue
       set rest 0.0
       if {$child_name ne ""} {
-        if {![info exists below($child_name)]} continue
-        set rest $below($child_name)
+        if {![info exists sizing_below($child_name)]} continue
+        set rest $sizing_below($child_name)
       }
-      set latest [expr {max($latest, [dict get $wire $pin] + $rest)}]
+      set latest [expr {max($latest, [dict get $sizing_wire $pin] + $rest)}]
     }
   }
   if {$latest < -1e8} { return $latest }
@@ -249,14 +249,14 @@ proc latency_below {name input_pin output_pin} {
 set sizes $::env(CLOCK_BUFFER_SIZES)
 set sizing_slew $::env(CLOCK_LEAF_SLEW_PS)
 set resized 0
-foreach entry [lsort -integer -decreasing -index 1 $clock_cells] {
+foreach entry [lsort -integer -decreasing -index 1 $sizing_cells] {
   lassign $entry name depth input_pin output_pin
   set cell [get_cells $name]
   set original [get_property $cell ref_name]
-  set start [dict get $clock_input_arrival $name]
+  set start [dict get $sizing_input_arrival $name]
   set leaf 0
-  if {[dict exists $clock_children $name]} {
-    foreach child [dict get $clock_children $name] {
+  if {[dict exists $sizing_children $name]} {
+    foreach child [dict get $sizing_children $name] {
       if {[lindex $child 1] eq ""} { set leaf 1 }
     }
   }
@@ -274,11 +274,11 @@ foreach entry [lsort -integer -decreasing -index 1 $clock_cells] {
     if {$chosen ne $original} { incr resized }
   }
   set latency [latency_below $name $input_pin $output_pin]
-  if {$latency > -1e8} { set below($name) $latency }
+  if {$latency > -1e8} { set sizing_below($name) $latency }
 }
 set buffers 0
 set sized [dict create]
-foreach entry $clock_cells {
+foreach entry $sizing_cells {
   set master [get_property [get_cells [lindex $entry 0]] ref_name]
   if {[string match BUF* $master]} {
     incr buffers
@@ -288,7 +288,7 @@ foreach entry $clock_cells {
 puts "cts: $buffers clock buffers, $resized leaf buffers resized, sizes $sized"
 foreach pass {1 2 3 4 5} {
   set stepped 0
-  foreach entry $clock_cells {
+  foreach entry $sizing_cells {
     lassign $entry name depth input_pin output_pin
     set master [get_property [get_cells $name] ref_name]
     set index [lsearch -exact $sizes $master]
