@@ -46,7 +46,6 @@ if {$antenna_layers} {
 # TIMING REPAIR
 # Scan enable is left free, as in the tree stage, so that shift paths keep their hold repair.
 unset_case_analysis [get_ports scan_en]
-set_max_fanout $::env(MAX_FANOUT) [current_design]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
 

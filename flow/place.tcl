@@ -24,9 +24,6 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 # Sign-off's extraction read up to 3% more slew than the placement estimate, hence the margins.
-# Nets of 60 to 83 loads on one repair buffer spread over 150 um of lower-layer wire, and their far
-# pins reached 293 ps once routed (R16), so repair also splits nets over the fanout limit.
-set_max_fanout $::env(MAX_FANOUT) [current_design]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement

@@ -366,6 +366,8 @@ module pia #(
     pia_price_tracker u_tracker (
         .clk(tracker_clk),
         .rst,
+        .root_clk(clk),
+        .unit_enable(tracker_enable),
         .query_auction,
         .query_tick,
         .query_customer,
@@ -393,6 +395,8 @@ module pia #(
     pia_free_blocks u_free_blocks (
         .clk(free_blocks_clk),
         .rst,
+        .root_clk(clk),
+        .unit_enable(free_blocks_enable),
         .alloc_available,
         .alloc_block,
         .alloc_take,

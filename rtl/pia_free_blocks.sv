@@ -2,6 +2,8 @@
 module pia_free_blocks (
     input  logic       clk,
     input  logic       rst,
+    input  logic       root_clk,         // ungated clock of the tail-count gates
+    input  logic       unit_enable,      // enable of the unit gate that gives clk
 
     // ALLOCATION AT I1
     output logic       alloc_available,
@@ -132,28 +134,33 @@ module pia_free_blocks (
     assign tail_write_address = {tail_auction, tail_tick};
     assign tail_pair = tail_count[tail_read_address];
 
-    // Each row of eight counts has its own clock gate, opened only by a write to that row. Clocked on
-    // every edge of the unit clock, the 2,048 count flops took 2.1 mW, and with their clock tree about
-    // half of the standard cells' power at the workload (R16). scan_en reaches the test enable when scan
-    // is inserted, as for the gates that synthesis adds. Each count is written at a constant index,
-    // because signoff's Yosys read of a variable part-select in these rows failed the bench. The gate
-    // opens on any response at I1 for the row (tail_lookup), a superset of its writes, because the
-    // accept decision is the longest path of the design and an ICG needs its enable earlier than a flop.
-    for (genvar row = 0; row < 64; row++) begin : g_tail_row
-        logic row_clk;
+    // Each auction's 32 counts have their own clock gate, opened on any response at I1 for the auction
+    // (tail_lookup) while the unit gate is open, a superset of their writes. Clocked on every edge of
+    // the unit clock, the 2,048 count flops took 2.1 mW, and with their clock tree about half of the
+    // standard cells' power at the workload (R16). The gates hang on the ungated clock beside the unit
+    // gate, because a gate below it moved the balancing target 36 ps later (R18), and their enables come
+    // from registers, because the gate's edge is early. scan_en reaches the test enable when scan is
+    // inserted. Each count is written at a constant index, because signoff's Yosys read of a variable
+    // part-select in these rows failed the bench. The accepted write is decoded by auction first, so
+    // that the accept decision, the longest path of the design, does not fan out to all 512 counts.
+    for (genvar auction = 0; auction < 16; auction++) begin : g_tail_auction
+        logic auction_clk;
+        logic auction_write;
+
+        assign auction_write = tail_write && tail_auction == 4'(auction);
 
         pia_clock_gate u_gate (
-            .clk,
-            .enable(tail_lookup && tail_write_address[8:3] == 6'(row)),
+            .clk(root_clk),
+            .enable(unit_enable && tail_lookup && tail_auction == 4'(auction)),
             .test_enable(1'b0),
-            .gated_clk(row_clk)
+            .gated_clk(auction_clk)
         );
 
-        for (genvar entry = 0; entry < 8; entry++) begin : g_entry
+        for (genvar tick = 0; tick < 32; tick++) begin : g_tick
             logic [3:0] pair;
 
-            always_ff @(posedge row_clk) begin
-                if (tail_write && tail_write_address == 9'(8 * row + entry)) begin
+            always_ff @(posedge auction_clk) begin
+                if (auction_write && tail_tick == 5'(tick)) begin
                     if (tail_type) begin
                         pair[3:2] <= tail_value[1:0] - 2'd1;
                     end else begin
@@ -162,7 +169,7 @@ module pia_free_blocks (
                 end
             end
 
-            assign tail_count[8 * row + entry] = pair;
+            assign tail_count[32 * auction + tick] = pair;
         end
     end
 

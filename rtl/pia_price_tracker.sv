@@ -2,6 +2,8 @@
 module pia_price_tracker (
     input  logic       clk,
     input  logic       rst,
+    input  logic       root_clk,         // ungated clock of the row gates
+    input  logic       unit_enable,      // enable of the unit gate that gives clk
 
     // INSERT QUERY AND SET
     input  logic [3:0] query_auction,
@@ -33,10 +35,10 @@ module pia_price_tracker (
 
     // OCCUPANCY
     // Each auction's row has its own clock gate, opened by a reset, a clear or a response at I1 for the
-    // auction. On the unit clock the 1,024 occupancy flops took 1.0 mW at the workload (R16), though a
-    // row changes only on an insert or a teardown. The gate takes the response rather than the set,
-    // because the accept decision is the longest path of the design and an ICG needs its enable earlier
-    // than a flop. scan_en reaches the test enable when scan is inserted. The rows are kept apart from
+    // auction while the unit gate is open. On the unit clock the 1,024 occupancy flops took 1.0 mW at the
+    // workload (R16), though a row changes only on an insert or a teardown. The gate hangs on the ungated
+    // clock beside the unit gate, because a gate below it moved the balancing target 36 ps later (R18),
+    // and it takes the response rather than the set, because its edge is early. scan_en reaches the test enable when scan is inserted. The rows are kept apart from
     // the read arrays, which synthesis would otherwise take for a memory written on 16 clocks.
     logic [31:0] customer [16];
     logic [31:0] professional [16];
@@ -52,8 +54,8 @@ module pia_price_tracker (
         assign set = set_valid && set_auction == a;
 
         pia_clock_gate u_gate (
-            .clk,
-            .enable(rst || clear || (set_request && set_auction == a)),
+            .clk(root_clk),
+            .enable(unit_enable && (rst || clear || (set_request && set_auction == a))),
             .test_enable(1'b0),
             .gated_clk(row_clk)
         );

@@ -7,6 +7,10 @@ module pia_free_blocks_tb;
     localparam int BROKEN_ENTRY = 421;      // auction 13, tick 5, row 52
 
     logic clk = 1'b0;
+    logic root_clk;
+    logic unit_enable = 1'b1;
+
+    assign root_clk = clk;
     logic rst = 1'b1;
 
     always #0.588 clk = !clk;

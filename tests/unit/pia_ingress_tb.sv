@@ -121,6 +121,11 @@ module pia_ingress_tb;
     logic        set_request;
 
     assign set_request = tail_lookup;
+    logic        root_clk;
+    logic        unit_enable;
+
+    assign root_clk = clk;
+    assign unit_enable = 1'b1;
     pia_price_tracker u_tracker (.*);
     pia_free_blocks u_free_blocks (.*);
     pia_ladder u_ladder (.*, .busy(ladder_busy));

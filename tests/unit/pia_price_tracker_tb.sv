@@ -4,6 +4,10 @@
 module pia_price_tracker_tb;
 
     logic clk = 1'b0;
+    logic root_clk;
+    logic unit_enable = 1'b1;
+
+    assign root_clk = clk;
     logic rst = 1'b1;
 
     always #0.588 clk = !clk;

@@ -97,7 +97,7 @@ module pia_sweep_tb;
 
     // NEIGHBOURS
     pia_price_tracker u_tracker (
-        .clk, .rst,
+        .clk, .rst, .root_clk(clk), .unit_enable(1'b1),
         .query_auction(4'd0), .query_tick(5'd0), .query_customer, .query_professional,
         .set_request(set_valid), .set_valid, .set_auction, .set_tick, .set_type,
         .search_valid, .search_auction, .search_side, .search_first, .search_tick,
