@@ -1,7 +1,7 @@
 Design review
 =============
 
-Before design work started, the architecture plan was reviewed with only the requirements and the plan itself as input. A second set of cases was raised later from the same two documents. The row clock gates of release 1.1 were reviewed in the same way, from the requirements, the specification and the RTL change (DR-19 and DR-20). Each row gives the failing case, its severity, the fix now in the specification or the reason for none, and the test or run that covers it. A row stays open until its test passes.
+Before design work started, the architecture plan was reviewed with only the requirements and the plan itself as input. A second set of cases was raised later from the same two documents. The row clock gates of release 1.1 were reviewed in the same way, from the requirements, the specification and the RTL change (DR-19 and DR-20), before they became one gate per auction on ``clk`` (8a0a47e). Each row gives the failing case, its severity, the fix now in the specification or the reason for none, and the test or run that covers it. A row stays open until its test passes.
 
 .. list-table::
    :header-rows: 1
@@ -124,11 +124,11 @@ Before design work started, the architecture plan was reviewed with only the req
    * - DR-19
      - The row gates of the tail counts and the occupancy were enabled by the accepted write, which ends on the accept decision at I1, R16's longest path (+21.6 ps at SS into a tail-count D pin). An ICG's enable is checked about 50 ps ahead of a flop's data, so the gates would miss setup by an estimated 30 to 60 ps at SS.
      - high
-     - Each gate opens on a response at I1 for its row or auction (``tail_lookup``, from two registers), a superset of the writes, and each flop keeps its own write condition. A side-by-side simulation of the old and new free-block managers with that enable over 40,000 random cycles (a scratch bench, not kept) found no mismatch. The tracker's enable rests on the testbench and its unit bench, which drives ``set_request`` as a random superset of ``set_valid``.
+     - Each gate opens on a response at I1 for its auction (``tail_lookup``, from two registers) while the unit's enable is high, a superset of the writes, and each flop keeps its own write condition. A side-by-side simulation of the old free-block manager and the row version with that enable over 40,000 random cycles (a scratch bench, not kept) found no mismatch. The auction version of 8a0a47e rests on the testbench and the unit benches. The tracker's enable rests on the testbench and its unit bench, which drives ``set_request`` as a random superset of ``set_valid``.
      - sign-off ``slack`` at SS on R18
      - open
    * - DR-20
-     - The cell report counts the 80 row gates as logic under the heading of unit clock gates.
+     - The cell report counts the gates of the RTL's rows as logic under the heading of unit clock gates.
      - note
      - The specification names them the clock gates of the RTL.
      - specification, placed cell count

@@ -1,7 +1,7 @@
 Inhassoro-PIA specification
 ===========================
 
-Inhassoro-PIA (``pia``) is the price-improvement auction engine of the options matching ASIC. The chip carries eight of them, one per matching partition of option classes. An engine holds up to 16 open auctions of 32 price ticks each. It takes auction commands and responses from the west, keeps each auction's responses in a price ladder, and on a close sweeps the ladder from the best price outward and sends fill records east to the trade reporter. It is a flat block in ASAP7 on a seven-layer stack (M1 to M7), clocked at 850 MHz, with eight SRAM macros and 82,569 standard cells after synthesis, against an early estimate of about 48,000.
+Inhassoro-PIA (``pia``) is the price-improvement auction engine of the options matching ASIC. The chip carries eight of them, one per matching partition of option classes. An engine holds up to 16 open auctions of 32 price ticks each. It takes auction commands and responses from the west, keeps each auction's responses in a price ladder, and on a close sweeps the ladder from the best price outward and sends fill records east to the trade reporter. It is a flat block in ASAP7 on a seven-layer stack (M1 to M7), clocked at 850 MHz, with eight SRAM macros and 82,191 standard cells after synthesis, against an early estimate of about 48,000.
 
 What is seen at the ports, the formats and the allocation rules are given in the Inhassoro-PIA interface document. This document gives the design behind them.
 
@@ -217,7 +217,7 @@ The register map, ``CONFIG_INFO`` included, is in the interface document.
 Size
 ----
 
-Synthesis with two lanes gives 82,569 standard cells in 10,662 um2, of which 14,427 are flops and 969 are clock gates, in addition to the eight macros (``synth_cells.txt`` of R18 at 961b814). This replaces the early estimate of 48,000 cells. No logic was added or removed to reach this figure. Release 1.0 gave 80,603 cells with 889 gates (R15 at 2434929). The 80 row gates of release 1.1 came with 1,966 cells, most of them the write decode of each tail count at its own constant index. The first synthesis (R02) gave 82,648 cells. The present script maps flop arrays before the memory passes and lets registers start at 0 while it optimises, so that every register of the RTL keeps its name and its next state, and it gives 2,045 fewer cells.
+Synthesis with two lanes gives 82,191 standard cells in 10,575 um2, of which 14,427 are flops and 921 are clock gates, in addition to the eight macros (``synth_cells.txt`` of the trial X11 at 8a0a47e). This replaces the early estimate of 48,000 cells. No logic was added or removed to reach this figure. Release 1.0 gave 80,603 cells with 889 gates (R15 at 2434929). The 32 auction gates of release 1.1 came with 1,588 cells, most of them the write decode of each tail count at its own constant index. The first synthesis (R02) gave 82,648 cells. The present script maps flop arrays before the memory passes and lets registers start at 0 while it optimises, so that every register of the RTL keeps its name and its next state, and it gives 2,045 fewer cells.
 
 The split by unit below is from a second synthesis of the same RTL with the same libraries and the first synthesis's mapping steps, but with the hierarchy kept (``make unit-stat``, report ``unit_stat.txt``, run at 484a7ab). Each row includes the wrappers of the unit and leaves out the macros. It is compared with the first flat synthesis, which used the same steps.
 
@@ -313,7 +313,7 @@ Logic is below the synthesis count, because timing-driven global placement remov
 Clock gating
 ------------
 
-At least 90% of flops sit behind a clock gate. Each unit and each lane has a gate high in the tree, near the root, whose enable is decoded from registered state a cycle ahead (a response in the insert pipeline, a command or sweep in progress, lane items in flight, a beat held at the output, or the domain's reset), so that it settles long before the gated edge at the slow corner. Synthesis adds leaf gates for registers with enables. It gates only an enable shared by at least four flops, so the tail counts (two-bit fields written by type) and the occupancy bits (one bit a set) would take every edge of their unit clock. The RTL therefore gives each row of eight tail counts (32 flops) and each auction's occupancy row (64 flops) a gate of its own. A row's gate opens when a response at I1 (``tail_lookup``) falls in the row, or for occupancy also on a clear or the reset, and each flop keeps its own write condition. The gate takes the response rather than its acceptance, because the accept decision is the longest path of the design and an ICG needs its enable about 50 ps before a flop needs its data. On R16 those 3,072 flops took 3.1 mW of the 5.05 mW of flop power at the workload, and their leaves most of the free-block manager's 3.2 mW of clock tree. The data registers of each input link sit on a leaf gate enabled by the pin valid and the ready register, so the first transfer after an idle stretch is captured. Only the input valid registers, the phase register, the reset synchroniser and the activity state run ungated.
+At least 90% of flops sit behind a clock gate. Each unit and each lane has a gate high in the tree, near the root, whose enable is decoded from registered state a cycle ahead (a response in the insert pipeline, a command or sweep in progress, lane items in flight, a beat held at the output, or the domain's reset), so that it settles long before the gated edge at the slow corner. Synthesis adds leaf gates for registers with enables. It gates only an enable shared by at least four flops, so the tail counts (two-bit fields written by type) and the occupancy bits (one bit a set) would take every edge of their unit clock. The RTL therefore gives each auction a gate for its 32 tail counts (128 flops) and a gate for its occupancy row (64 flops). These gates hang on ``clk`` beside the unit gates, not below them, so that the gated flops keep the depth of the unit-clock flops they replace. A gate opens when the unit's enable is high and a response at I1 (``tail_lookup``) is for its auction, or for occupancy also on a clear or the reset. Its enable therefore comes from registers, as an early edge needs, and each flop keeps its own write condition. On R16 those 3,072 flops took 3.1 mW of the 5.05 mW of flop power at the workload, and their leaves most of the free-block manager's 3.2 mW of clock tree. The data registers of each input link sit on a leaf gate enabled by the pin valid and the ready register, so the first transfer after an idle stretch is captured. Only the input valid registers, the phase register, the reset synchroniser and the activity state run ungated.
 
 Clock tree
 ----------
@@ -369,7 +369,7 @@ Hold is repaired in ``func`` in the tree and global-route stages, and again in `
 Slew margins
 ~~~~~~~~~~~~
 
-Electrical repair keeps all pins 10% below the Liberty slew limit of 320 ps, on the placement estimate in the place stage and on the global-route estimate in the global-route stage. Both repairs split nets of more than 32 loads (the scan-enable leaves' bound). Setup repair then clones and resizes cells, and the global-route stage therefore repairs once more afterwards, with a 25% slew margin. Until release 1.1 the fanout bound was stated here but not set, and R16 routed 389 nets of 32 or more loads. The worst of them reached 293 ps at FF on a repair buffer with 83 loads. R09, without that last repair, had one buffer net of 61 loads and 150 um of wire at 195 ps on the placement estimate and 333 ps once extracted.
+Electrical repair keeps all pins 10% below the Liberty slew limit of 320 ps, on the placement estimate in the place stage and on the global-route estimate in the global-route stage. Setup repair then clones and resizes cells, and the global-route stage therefore repairs once more afterwards, with a 25% slew margin. No fanout bound is set. R16 routed 389 nets of 32 or more loads, and the worst of them reached 293 ps at FF on a repair buffer with 83 loads. A bound of 32 in both repairs (R18) put ``BUFx2`` cells with 32 loads on the accept decision and left global routing at -98 ps. R09, without that last repair, had one buffer net of 61 loads and 150 um of wire at 195 ps on the placement estimate and 333 ps once extracted.
 
 Floorplan
 ---------

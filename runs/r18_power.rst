@@ -131,3 +131,67 @@ Attempts before R18
 - f5c0c99, ``signoff run --only lock,design,bench,coverage,mutants``: bench and coverage passed, but the mutant check's run of the RTL as Yosys reads it failed the workload bench with no mutant on (``read of 008: 00fe01ff resp 0, expected 000001ff resp 0`` at 1,299 ns, the free-block count 127 high). The same RTL as written passed under Verilator with sign-off's gate model. Two trials of ``--only mutants`` split the cause. With each tail count written at a constant index below the row gate, the check passed (26 of 30 and 20 of 20 as before, two survivors outside the change). With the variable part-select of the first version it failed. 5df32a8 keeps the constant index.
 - 5df32a8, clean checkout: stopped by hand in global placement after a review of the row gates (DR-19 in the design review) found their enables on the accept decision, R16's longest path. 961b814 opens each gate on a response at I1 for its row or auction instead.
 - 961b814, ``signoff run --only lock,design,bench,coverage,mutants``: all pass (bench 15 of 15, coverage 99.7% lines and 98.6% branches, mutants 93.3% and 100%).
+
+R18
+---
+
+R18 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on a clean checkout of 961b814, moved to 31a6088 at the tree stage after the first try there stopped at the balancer: the sizing step's ``clock_children`` dict took the name of the balancer's global array. Synthesis gave 82,569 cells with 969 clock gates and 14,427 flops. The place stage ended at +14.1 ps (ideal clocks) with 82,893 cells, against +10.3 ps and 80,383 on R16, the fanout bound adding 462 repair buffers.
+
+The tree stage resized 2,439 of the 3,933 clock buffers (1,885 ``BUFx2``, 216 ``BUFx3``, 167 ``BUFx4``, 113 ``BUFx5``, 39 ``BUFx6f``, 13 ``BUFx8``, 6 ``BUFx10``), and the registers stayed at 429.7 to 640.2 ps, against 430.7 to 640.8 ps before sizing. Its other figures moved the wrong way::
+
+    cts: unsized tree, registers 430.7 to 640.8 ps, latency bound 552.9 ps
+    clock_balance: 133 buffers removed, 221 added, sinks 538.1 to 592.2 ps, 1% to 99% 542.1 to 588.0 ps
+    cts: 12923 of 14427 chain links between flops below one clock gate
+    cts: 2096 delay cells on chain links
+
+.. list-table:: After the tree stage (placement estimate, SS setup, FF hold)
+   :header-rows: 1
+
+   * - Figure
+     - R16
+     - R18
+   * - Setup ``clk`` / ``aclk`` (ps)
+     - +1.7 / +41.3
+     - -9.1 / -31.5
+   * - Hold (ps)
+     - +8.6
+     - +8.2
+   * - Balancing target (ps)
+     - 517.1
+     - 553.4
+   * - Register clock arrivals (ps)
+     - 494.4 to 549.3
+     - 521.4 to 593.3
+   * - Worst register clock-pin slew (ps)
+     - 61.1
+     - 80.2
+   * - Delay cells on chain links (fewer than 2,000)
+     - 1,864
+     - 2,096
+   * - Hold buffers
+     - 1,867
+     - 2,246
+   * - Standard cells
+     - 88,101
+     - 91,761
+
+- The row-gated flops sit one gate deeper than the unit-clock flops they replace, so the 99.8th percentile that sets the balancing target rose by 36 ps and the balancer delayed every other branch to it. The unit gates' enables lose that time (77 ps to spare on R16).
+- The 80 row gates split the free-block manager's one leaf group into rows, so 192 more chain links cross a gate and take the 15 ps margin. With the later tree the stage put 232 more delay cells on chain links than R16, over the bound of 2,000.
+- The ``aclk`` miss is ``scan_in[6]`` into the first flop of a chain, ``u_config.tick_entry[44][8]/SI``, through five delay cells (410 ps at SS) that port hold repair put there for ``shift`` at FF. The later tree made the port's hold need longer and its ``func`` budget of 530 ps no longer fits in front of them.
+- Setup repair in the tree stage took about 35 minutes, from -58.2 ps on 1,406 endpoints to -4.0 ps (500 cells resized, 35 buffers, 6 clones). The whole tree stage of R17, the same flow without the row gates and the sizing, took 18 minutes.
+
+The tree stage's database was simulated with the workload (``workload_vcd.sh`` on its netlist) and its power taken with that activity on the placement estimate at TT (the idle power check with ``estimate_parasitics`` in place of the SPEF, not kept)::
+
+    idle_power: load window annotates 321215 of 321215 pins (100.0%)
+    idle_power: load 8.836 mW, idle 1.193 mW
+    FIGURE idle_power_ratio_pct 13.5
+
+So the row gates and the leaf sizing took the standard cells from 14.73 mW (R16's tree stage, same estimate) to 8.84 mW, 40% less, which is a ``power_mw`` of about 32.9 with the SRAMs. The idle share rose from 8.6% to 13.5% of the load, against the limit of 15%, because idle power was already mostly the root of the tree and leakage.
+
+Global routing then ended at -98.3 ps (TNS -182,828 ps), against +10.4 ps on R16, and R18 was stopped there rather than routed::
+
+    32   39.8  257.4  113.5 1016.1 ^ fanout14108/Y (BUFx2_ASAP7_75t_L)
+                14.7    0.1 1746.7 ^ u_free_blocks.g_tail_row[36].g_entry[3].pair[3]$_DFFE_PP_/D
+                             -98.3   slack (VIOLATED)
+
+The worst path runs from ``u_ingress.i1_valid`` through the accept decision into a tail count. Writing each count at its own constant index gave the accepted write a load in all 512 counts, and the fanout bound then split that net with ``BUFx2`` cells of 32 loads, which electrical repair does not choose for timing. 8a0a47e drops the fanout bound, decodes the write by auction before the tick, and moves the gates to ``clk`` beside the unit gates, one per auction for the tail counts (128 flops) and one for its occupancy row, enabled by the unit's enable and registered I1 state. That puts the gated flops back at the depth of the unit-clock flops they replace.

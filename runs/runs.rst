@@ -176,3 +176,34 @@ Each row is a run that decided something. Timing is at the slow corner (SS, 0.63
      - 0
      - 88,689
      - r12_r17_closure
+   * - P01
+     - 7fa2a6b
+     - power by instance and clock tree by kind and depth on R17's routed database (the same as R16's)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 88,689
+     - r18_power
+   * - T01 to T08
+     - f5c0c99 (working tree)
+     - tree stage trials of buffer sizing, on R16's placement (one full tree stage) and on R16's tree (seven sizings), power on the placement estimate
+     - -21.2 (full tree stage, every buffer sized)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r18_power
+   * - R18 (first tries)
+     - f5c0c99, 5df32a8, 961b814
+     - clean checkouts: stopped in synthesis (tracker memory), by hand after the gate review, and in the tree stage (a variable name clash)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r18_power
+

@@ -4,11 +4,13 @@ Inhassoro-PIA (`pia`) is the price-improvement auction engine of an options matc
 
 ![Routed layout (R16): ladder banks in the west half, store banks in the centre and east, command and response pins west, fill pins east, AXI pins south](doc/images/pia_route.png)
 
-This is release 1.0 of `pia`, at commit b0feec7, signed off by the release run R17. R17 began as a clean checkout of fec9045 with an empty `build/`, built the flow to the hand-off views, and was then moved to b0feec7, which adds only the committed views, their `[[rebuilt]]` entries, the recorded sign-off figures and the specification's synthesis count, none of them an input of a flow stage. At b0feec7 `make signoff` gave SIGNOFF PASS with every own check passing, `signoff run signoff/pia.toml --release` gave SIGNOFF PASS, and `make handoff` passed its checks. Its routed database, netlists and views are byte for byte those of R16 (`make signoff` at fec9045), whose figures are in the table below. Nothing stands in `signoff/pending`. The release record is in `runs/`, sections R16 and R17 and Release run of the R12 to R17 record.
+Release 1.0 of `pia` is commit b0feec7, signed off by the release run R17 (SIGNOFF PASS with `--release`). It can still be built from that commit: check it out into a clean folder and run `make signoff` there. Its figures are in `runs/`, in the R12 to R17 record.
+
+Release 1.1 is to take 12% out of the standard cells' power at the same outline, with every target of 1.0 kept (`[[goal]]` on `power_mw`, at most 37.0 mW). Its RTL and flow changes are on main: a clock gate for each row of tail counts and each auction's occupancy, leaf clock buffers sized to their loads, and a fanout bound in electrical repair. The power report that led to them, the trials at the tree stage and the attempts so far are in the R18 record in `runs/`. ⟨R18 STATUS⟩ Until 1.1 is signed off, the figures below are those of release 1.0, and `views/` holds 1.0's abstract and timing models, so sign-off's `rebuilt` check fails at this commit until `make views` copies the views of a 1.1 run.
 
 ## RTL freeze and outline
 
-The RTL has not changed since 2e844f6 and was frozen at 69eb6d5. The closure runs after the freeze changed synthesis, scan, clock tree, routing and ECO scripts only. The outline is fixed from the 52% starting utilisation of the scan-inserted netlist (11,696.1 um2 of cells and 3,932.5 um2 of macros, R02) at 1.5:1, rounded to whole sites and rows.
+The RTL was frozen at 69eb6d5 for release 1.0, and the closure runs after the freeze changed synthesis, scan, clock tree, routing and ECO scripts only. Release 1.1 changes the RTL only to add 80 row clock gates in the tracker and the free-block manager (f5c0c99 to 961b814). Every register keeps its function, and the locked testbench, coverage and mutants pass on it. The outline is fixed from the 52% starting utilisation of the scan-inserted netlist (11,696.1 um2 of cells and 3,932.5 um2 of macros, R02) at 1.5:1, rounded to whole sites and rows.
 
 | Outline | Width (um) | Height (um) | Area (um2) |
 |---|---|---|---|
@@ -80,6 +82,8 @@ The clock tree stage balances the built tree, and the chains are stitched by clo
 - The power grid is fed at modelled bump positions, and the drop must be analysed again with the chip's bump map.
 - Two mutants survive, neither of which changes a port (F01).
 - R17 began at fec9045 and was moved to the release commit before its sign-off runs, instead of starting there.
+- Release 1.1 is not signed off. R18, its first full run, put 2,096 delay cells on chain links in the tree stage, over the bound of 2,000, and its tree came out 36 ps later than R16's. The cause and the next step are in the R18 record.
+- The tail counts of the free-block manager are now written one count at a time, and one mutant (`tail_write` stuck at 1 for a single count) survives the locked testbench, which never rejects a response at that count's auction and tick. Control mutants therefore pass with 19 of 20 (95%). The unit bench of the free-block manager catches it at each of the 512 counts.
 
 ## Tools
 
@@ -93,7 +97,7 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the reference model's tests, the unit testbenches, the testbench, coverage and mutants under `signoff`, the flow through global placement and scan stitching with its constraint and floorplan checks, and the early sign-off run on the placed database. With `-j4` the sign-off function run goes alongside the flow. It took 16 to 17 minutes on a clean clone with an empty HOME (ea42379 and 3e543b6).
 
-`make place` builds the placed database in `build/pia/`. `make signoff` rebuilds everything to GDS, ECO and hand-off views included, and runs the sign-off command and the project's own checks (scan flush, four-state reset, idle power on the workload's VCD, SLVT share, GDS layers, clock report). It takes about two and a half hours from a clean checkout at `THREADS=8` and needs about 20 GB of memory. Results repeat exactly at a fixed thread count, and the committed views hold only at `THREADS=8`, the default. `make handoff` writes the views for chip integration (see the integration notes), and `make views` copies the abstract and the timing models into `views/` after a change that moves them. `build/` is best made a link to a folder outside the checkout.
+`make place` builds the placed database in `build/pia/`. `make signoff` rebuilds everything to GDS, ECO and hand-off views included, and runs the sign-off command and the project's own checks (scan flush, four-state reset, idle power on the workload's VCD, SLVT share, GDS layers, clock report). On the project's build machine (15 cores, 48 GB), the release run of 1.0 (R17, `THREADS=8`) took 2 h 0 min from a clean checkout to the hand-off views, beside other runs, then 38 min for sign-off and the own checks, 23 min for `signoff run --release` and 4 min for `make handoff`. Its memory was not recorded. The machine's used memory, sampled every 30 s, peaked at 26.4 GB during R18's global placement, with a sign-off function run and other simulations beside it, so a run alone needs less. Results repeat exactly at a fixed thread count, and the committed views hold only at `THREADS=8`, the default. `make handoff` writes the views for chip integration (see the integration notes), and `make views` copies the abstract and the timing models into `views/` after a change that moves them. `build/` is best made a link to a folder outside the checkout.
 
 ## Contents
 
