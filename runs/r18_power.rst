@@ -195,3 +195,5 @@ Global routing then ended at -98.3 ps (TNS -182,828 ps), against +10.4 ps on R16
                              -98.3   slack (VIOLATED)
 
 The worst path runs from ``u_ingress.i1_valid`` through the accept decision into a tail count. Writing each count at its own constant index gave the accepted write a load in all 512 counts, and the fanout bound then split that net with ``BUFx2`` cells of 32 loads, which electrical repair does not choose for timing. 8a0a47e drops the fanout bound, decodes the write by auction before the tick, and moves the gates to ``clk`` beside the unit gates, one per auction for the tail counts (128 flops) and one for its occupancy row, enabled by the unit's enable and registered I1 state. That puts the gated flops back at the depth of the unit-clock flops they replace.
+
+At 8a0a47e, ``signoff run --only lock,design,bench,coverage,mutants`` passes: bench 15 of 15, coverage 99.7% of lines and 98.8% of branches, mutants 26 of 30 (86.7%, at least 85% needed) and 20 of 20 control. Two survivors are new, both holding bit 0 of the written professional count at 0 for one count (auction 10, tick 27 and auction 14, tick 25), which the locked testbench never writes with an even value. The unit bench of the free-block manager fails on each (23 failed checks, built against a copy of the RTL with the mutant written in), and on 961b814's survivor (``tail_write`` stuck at 1 for one count) at each of the 512 counts.

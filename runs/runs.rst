@@ -206,4 +206,14 @@ Each row is a run that decided something. Timing is at the slow corner (SS, 0.63
      - 
      - 
      - r18_power
+   * - R18
+     - 961b814, then 31a6088 from the tree stage
+     - clean checkout; global routing, stopped there; power at the tree stage with its own workload VCD (8.84 mW of standard cells, 13.5% idle)
+     - -98.3 (estimate)
+     - -182,828
+     - +10.0 (estimate)
+     - 0
+     - 
+     - 92,224 after global routing
+     - r18_power
 
