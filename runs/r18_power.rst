@@ -197,3 +197,66 @@ Global routing then ended at -98.3 ps (TNS -182,828 ps), against +10.4 ps on R16
 The worst path runs from ``u_ingress.i1_valid`` through the accept decision into a tail count. Writing each count at its own constant index gave the accepted write a load in all 512 counts, and the fanout bound then split that net with ``BUFx2`` cells of 32 loads, which electrical repair does not choose for timing. 8a0a47e drops the fanout bound, decodes the write by auction before the tick, and moves the gates to ``clk`` beside the unit gates, one per auction for the tail counts (128 flops) and one for its occupancy row, enabled by the unit's enable and registered I1 state. That puts the gated flops back at the depth of the unit-clock flops they replace.
 
 At 8a0a47e, ``signoff run --only lock,design,bench,coverage,mutants`` passes: bench 15 of 15, coverage 99.7% of lines and 98.8% of branches, mutants 26 of 30 (86.7%, at least 85% needed) and 20 of 20 control. Two survivors are new, both holding bit 0 of the written professional count at 0 for one count (auction 10, tick 27 and auction 14, tick 25), which the locked testbench never writes with an even value. The unit bench of the free-block manager fails on each (23 failed checks, built against a copy of the RTL with the mutant written in), and on 961b814's survivor (``tail_write`` stuck at 1 for one count) at each of the 512 counts.
+
+X11 and X12: the per-auction gates at the tree stage
+----------------------------------------------------
+
+X11 is ``make grt THREADS=8`` on a clean checkout of 8a0a47e. Synthesis gave 82,191 cells with 921 clock gates, and the place stage ended at +10.4 ps (ideal clocks). The gated flops now sit at the depth of the unit-clock flops, and the tree stage's setup repair met +10.1 ps on the estimate in about 20 minutes, but the tree came out later still and the hold side grew::
+
+    cts: unsized tree, registers 412.2 to 603.8 ps, latency bound 541.1 ps
+    clock_balance: round 1, 14427 sinks, 412.3 to 570.6 ps, target 565.8 ps, step 20.0 ps
+    clock_balance: 217 buffers removed, 421 added, sinks 549.2 to 595.2 ps, 1% to 99% 553.1 to 589.6 ps
+    cts: 13055 of 14427 chain links between flops below one clock gate
+    cts: 1985 delay cells on chain links
+
+.. list-table:: After the tree stage (placement estimate, SS setup, FF hold)
+   :header-rows: 1
+
+   * - Figure
+     - R16
+     - R18
+     - X11
+   * - Setup ``clk`` / ``aclk`` (ps)
+     - +1.7 / +41.3
+     - -9.1 / -31.5
+     - +2.4 / -104.6
+   * - Hold (ps)
+     - +8.6
+     - +8.2
+     - +3.6
+   * - Balancing target (ps)
+     - 517.1
+     - 553.4
+     - 565.8
+   * - Register clock arrivals (ps)
+     - 494.4 to 549.3
+     - 521.4 to 593.3
+     - 550.6 to 614.2
+   * - Worst register clock-pin slew (ps)
+     - 61.1
+     - 80.2
+     - 132.2
+   * - Delay cells on chain links (fewer than 2,000)
+     - 1,864
+     - 2,096
+     - 1,985
+   * - Hold buffers
+     - 1,867
+     - 2,246
+     - 3,027
+   * - Standard cells
+     - 88,101
+     - 91,761
+     - 91,339
+
+- The unsized tree's 99.8th percentile was 541.1 ps, 24 ps later than R16's, and after the leaf sizing the balancer found 565.8 ps. On R18's design the sizing had held it (552.9 ps before, 553.4 ps after). The sizing's bound adds each trial's arc delay to the wire delays read before sizing, so it does not see what a weaker leaf does to the edge at its loads. This was not resolved.
+- The ``aclk`` miss is again a scan input into a chain's first flop, ``scan_in[7]`` into ``u_config.tick_entry[7][11]/SI`` through five delay cells of the chain-link pass, whose ``aclk`` edge comes 210 ps before the mean register arrival that the port's ``func`` budget counts from.
+- X12, the same stage with every clock gate first moved to the centre of the cells that it drives, balanced to 566.9 ps, so the gates' placement is not what made the tree later. It was stopped after balancing.
+
+Open after these runs
+---------------------
+
+- Release 1.1 is not signed off, and no routed layout of the gated RTL exists. The power of the gating is known only from R18's tree stage (8.84 mW of standard cells at the workload, 13.5% idle).
+- The later tree (24 ps from the gates' structure, up to 25 ps more from the leaf sizing) must be found and removed, since it costs every clock gate enable, the chain heads on ``aclk`` and the hold buffers. The power goal leaves room to drop the leaf sizing (0.78 mW) if it cannot hold the latency.
+- The chain heads on ``aclk`` need their port hold and their ``func`` budget met together, for instance by starting no chain on an ``aclk`` flop.
+- The worst signal slew of release 1.0 (292.7 ps at FF) is not mended. The fanout bound that was meant to mend it broke setup (R18).
