@@ -6,11 +6,11 @@ Inhassoro-PIA (`pia`) is the price-improvement auction engine of an options matc
 
 Release 1.0 of `pia` is commit b0feec7, signed off by the release run R17 (SIGNOFF PASS with `--release`). It can still be built from that commit: check it out into a clean folder and run `make signoff` there. Its figures are in `runs/`, in the R12 to R17 record.
 
-Release 1.1 is to take 12% out of the standard cells' power at the same outline, with every target of 1.0 kept (`[[goal]]` on `power_mw`, at most 37.0 mW). Its RTL and flow changes are on main: a clock gate for each row of tail counts and each auction's occupancy, leaf clock buffers sized to their loads, and a fanout bound in electrical repair. The power report that led to them, the trials at the tree stage and the attempts so far are in the R18 record in `runs/`. R18, the first full run (a clean checkout of 961b814, moved to 31a6088 at the tree stage), brought the standard cells from 14.73 mW to 8.84 mW at the tree stage (placement estimate with its own workload VCD, about 32.9 mW with the SRAMs), but put 2,096 delay cells on chain links and was stopped at global routing at -98.3 ps. The present design, 8a0a47e, moves the gates and drops a harmful fanout bound. Its tree-stage trial X11 met setup on the estimate, but its tree came out later still (balancing target 565.8 ps against R16's 517.1 ps), with a 104.6 ps `aclk` miss where a scan input meets a chain's first flop and 3,027 hold buffers, so it was not routed. Until 1.1 is signed off, the figures below are those of release 1.0, and `views/` holds 1.0's abstract and timing models, so sign-off's `rebuilt` check fails at this commit until `make views` copies the views of a 1.1 run.
+Release 1.1 is to take 12% out of the standard cells' power at the same outline, with every target of 1.0 kept (`[[goal]]` on `power_mw`, at most 37.0 mW). Its RTL and flow changes are on main: a clock gate for each auction's tail counts and one for its occupancy, and leaf clock buffers sized to their loads. The power report that led to them, the trials at the tree stage and the attempts so far are in the R18 record in `runs/`. R18, the first full run (a clean checkout of 961b814, moved to 31a6088 at the tree stage), brought the standard cells from 14.73 mW to 8.84 mW at the tree stage (placement estimate with its own workload VCD, about 32.9 mW with the SRAMs), but put 2,096 delay cells on chain links and was stopped at global routing at -98.3 ps. The present design, 8a0a47e, moves the gates and drops a harmful fanout bound. Its tree-stage trial X11 met setup on the estimate, but its tree came out later still (balancing target 565.8 ps against R16's 517.1 ps), with a 104.6 ps `aclk` miss where a scan input meets a chain's first flop and 3,027 hold buffers, so it was not routed. Until 1.1 is signed off, the figures below are those of release 1.0, and `views/` holds 1.0's abstract and timing models, so sign-off's `rebuilt` check fails at this commit until `make views` copies the views of a 1.1 run.
 
 ## RTL freeze and outline
 
-The RTL was frozen at 69eb6d5 for release 1.0, and the closure runs after the freeze changed synthesis, scan, clock tree, routing and ECO scripts only. Release 1.1 changes the RTL only to add 80 row clock gates in the tracker and the free-block manager (f5c0c99 to 961b814). Every register keeps its function, and the locked testbench, coverage and mutants pass on it. The outline is fixed from the 52% starting utilisation of the scan-inserted netlist (11,696.1 um2 of cells and 3,932.5 um2 of macros, R02) at 1.5:1, rounded to whole sites and rows.
+The RTL was frozen at 69eb6d5 for release 1.0, and the closure runs after the freeze changed synthesis, scan, clock tree, routing and ECO scripts only. Release 1.1 changes the RTL only to add 32 clock gates in the tracker and the free-block manager, one per auction in each (f5c0c99 to 8a0a47e). Every register keeps its function, and the locked testbench, coverage and mutants pass on it. The outline is fixed from the 52% starting utilisation of the scan-inserted netlist (11,696.1 um2 of cells and 3,932.5 um2 of macros, R02) at 1.5:1, rounded to whole sites and rows.
 
 | Outline | Width (um) | Height (um) | Area (um2) |
 |---|---|---|---|
