@@ -18,9 +18,9 @@ proc net_span_um {net} {
 
 set table [open $::env(TREE_REPORT) w]
 puts $table "cell\tmaster\tdepth\tparent\tflops\tgates\tbuffers\tmacros\tspan_um"
-set queue [list [list [[$block findBTerm clk] getNet] root 0]]
+set queue [list [list [[$block findBTerm clk] getNet] root 0 root]]
 while {[llength $queue]} {
-  lassign [lindex $queue 0] net parent depth
+  lassign [lindex $queue 0] net driver depth parent
   set queue [lrange $queue 1 end]
   set flops 0
   set gates 0
@@ -44,16 +44,15 @@ while {[llength $queue]} {
       incr flops
     }
   }
-  if {$parent ne "root"} {
-    set inst [$block findInst $parent]
-    puts $table [join [list $parent [[$inst getMaster] getName] $depth [lindex [split [lindex $queue_parent($parent) 0]] 0] \
+  if {$driver ne "root"} {
+    set inst [$block findInst $driver]
+    puts $table [join [list $driver [[$inst getMaster] getName] $depth $parent \
       $flops $gates $buffers $macros [format %.1f [net_span_um $net]]] \t]
   }
   foreach child $children {
     set out [output_net $child]
     if {$out eq "NULL"} continue
-    set queue_parent([$child getName]) [list $parent]
-    lappend queue [list $out [$child getName] [expr {$depth + 1}]]
+    lappend queue [list $out [$child getName] [expr {$depth + 1}] $driver]
   }
 }
 close $table

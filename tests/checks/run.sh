@@ -64,5 +64,13 @@ expect_failure clock_report "over the SDC's clock-path max transition" \
     env DB="$CHECKS_BUILD/plain_flop.odb" SPEF=placement SETRC="$KIT/setRC.tcl" \
     SDCS="func=$CASES/clock_slew_limit.sdc" $OPENROAD $SCRIPTS/clock_report.tcl
 
+# A clock cell with no figure in the power table, as when the table comes from another database
+printf 'cell\tmaster\tdepth\tparent\tflops\tgates\tbuffers\tmacros\tspan_um\nclkbuf_0_clk\tBUFx12_ASAP7_75t_L\t1\troot\t0\t0\t2\t0\t28.6\n' \
+    > "$CHECKS_BUILD/clock_tree.tsv"
+printf 'instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\n_000001_\tINVx1_ASAP7_75t_L\t0\t0\t0\t0\n' \
+    > "$CHECKS_BUILD/clock_power.tsv"
+expect_failure clock_power "no power figure for 1 clock cells" \
+    python3 flow/clock_power_report.py "$CHECKS_BUILD/clock_tree.tsv" "$CHECKS_BUILD/clock_power.tsv"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
