@@ -251,12 +251,17 @@ X11 is ``make grt THREADS=8`` on a clean checkout of 8a0a47e. Synthesis gave 82,
 
 - The unsized tree's 99.8th percentile was 541.1 ps, 24 ps later than R16's, and after the leaf sizing the balancer found 565.8 ps. On R18's design the sizing had held it (552.9 ps before, 553.4 ps after). The sizing's bound adds each trial's arc delay to the wire delays read before sizing, so it does not see what a weaker leaf does to the edge at its loads. This was not resolved.
 - The ``aclk`` miss is again a scan input into a chain's first flop, ``scan_in[7]`` into ``u_config.tick_entry[7][11]/SI`` through five delay cells of the chain-link pass, whose ``aclk`` edge comes 210 ps before the mean register arrival that the port's ``func`` budget counts from.
+- X13, the same stage from X11's placement with the leaf sizing switched off (``CLOCK_BUFFER_SIZES=BUFx12_ASAP7_75t_L``), balanced to 541.1 ps, the unsized tree's own 99.8th percentile, with the registers at 525.2 to 570.6 ps. So on this design the sizing added 24.7 ps, and the gates' structure the other 24 ps over R16::
+
+    clock_balance: round 1, 14427 sinks, 412.2 to 552.0 ps, target 541.1 ps, step 20.0 ps
+    clock_balance: 180 buffers removed, 327 added, sinks 525.2 to 570.6 ps, 1% to 99% 527.5 to 567.0 ps
+
 - X12, the same stage with every clock gate first moved to the centre of the cells that it drives, balanced to 566.9 ps, so the gates' placement is not what made the tree later. It was stopped after balancing.
 
 Open after these runs
 ---------------------
 
 - Release 1.1 is not signed off, and no routed layout of the gated RTL exists. The power of the gating is known only from R18's tree stage (8.84 mW of standard cells at the workload, 13.5% idle).
-- The later tree (24 ps from the gates' structure, up to 25 ps more from the leaf sizing) must be found and removed, since it costs every clock gate enable, the chain heads on ``aclk`` and the hold buffers. The power goal leaves room to drop the leaf sizing (0.78 mW) if it cannot hold the latency.
+- The later tree (24 ps from the gates' structure, 24.7 ps more from the leaf sizing on X11) must be removed, since it costs every clock gate enable, the chain heads on ``aclk`` and the hold buffers. The power goal leaves room to drop the leaf sizing (0.78 mW on R16's tree), whose bound did not hold on X11.
 - The chain heads on ``aclk`` need their port hold and their ``func`` budget met together, for instance by starting no chain on an ``aclk`` flop.
 - The worst signal slew of release 1.0 (292.7 ps at FF) is not mended. The fanout bound that was meant to mend it broke setup (R18).
