@@ -251,6 +251,7 @@ X11 is ``make grt THREADS=8`` on a clean checkout of 8a0a47e. Synthesis gave 82,
 
 - The unsized tree's 99.8th percentile was 541.1 ps, 24 ps later than R16's, and after the leaf sizing the balancer found 565.8 ps. On R18's design the sizing had held it (552.9 ps before, 553.4 ps after). The sizing's bound adds each trial's arc delay to the wire delays read before sizing, so it does not see what a weaker leaf does to the edge at its loads. This was not resolved.
 - The ``aclk`` miss is again a scan input into a chain's first flop, ``scan_in[7]`` into ``u_config.tick_entry[7][11]/SI`` through five delay cells of the chain-link pass, whose ``aclk`` edge comes 210 ps before the mean register arrival that the port's ``func`` budget counts from.
+- At global routing, X11's setup repair began at -87.5 ps on 3,319 endpoints, worst at the chain head ``u_config.tick_entry[18][2]/SI``, and the run was stopped during that repair.
 - X13, the same stage from X11's placement with the leaf sizing switched off (``CLOCK_BUFFER_SIZES=BUFx12_ASAP7_75t_L``), balanced to 541.1 ps, the unsized tree's own 99.8th percentile, with the registers at 525.2 to 570.6 ps. So on this design the sizing added 24.7 ps, and the gates' structure the other 24 ps over R16::
 
     clock_balance: round 1, 14427 sinks, 412.2 to 552.0 ps, target 541.1 ps, step 20.0 ps

@@ -218,7 +218,7 @@ Each row is a run that decided something. Timing is at the slow corner (SS, 0.63
      - r18_power
    * - X11, X12, X13
      - 8a0a47e (X12 with the gates moved to their loads in the working tree, X13 without leaf sizing)
-     - clean checkout to global routing (X11), and the tree stage again from X11's placement to its balancing (X12, X13)
+     - clean checkout, stopped in the setup repair of global routing (X11), and the tree stage again from X11's placement to its balancing (X12, X13)
      - +2.4 (``aclk`` -104.6)
      - 0
      - +3.6
