@@ -97,7 +97,7 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the reference model's tests, the unit testbenches, the testbench, coverage and mutants under `signoff`, the flow through global placement and scan stitching with its constraint and floorplan checks, and the early sign-off run on the placed database. With `-j4` the sign-off function run goes alongside the flow. It took 17 to 18 minutes on a clean clone with an empty HOME (17 min 21 s at 946604c, 17 min 48 s at b509274).
 
-`make place` builds the placed database in `build/pia/`. `make signoff` rebuilds everything to GDS, ECO and hand-off views included, and runs the sign-off command and the project's own checks (scan flush, four-state reset, idle power on the workload's VCD, SLVT share, GDS layers, clock report). On the project's build machine (15 cores, 48 GB), the release run of 1.0 (R17, `THREADS=8`) took 2 h 0 min from a clean checkout to the hand-off views, beside other runs, then 38 min for sign-off and the own checks, 23 min for `signoff run --release` and 4 min for `make handoff`. Its memory was not recorded. The machine's used memory, sampled every 30 s, peaked at 26.4 GB during R18's global placement, with a sign-off function run and other simulations beside it, so a run alone needs less. Results repeat exactly at a fixed thread count, and the committed views hold only at `THREADS=8`, the default. `make handoff` writes the views for chip integration (see the integration notes), and `make views` copies the abstract and the timing models into `views/` after a change that moves them. `build/` is best made a link to a folder outside the checkout.
+`make place` builds the placed database in `build/pia/`. `make signoff` rebuilds everything to GDS, ECO and hand-off views included, and runs the sign-off command and the project's own checks (scan flush, four-state reset, idle power on the workload's VCD, SLVT share, GDS layers, clock report), and then `make clock-power`, which joins the routed tree with sign-off's power by instance and gives the tree's power by kind and depth. On the project's build machine (15 cores, 48 GB), the release run of 1.0 (R17, `THREADS=8`) took 2 h 0 min from a clean checkout to the hand-off views, beside other runs, then 38 min for sign-off and the own checks, 23 min for `signoff run --release` and 4 min for `make handoff`. Its memory was not recorded. The machine's used memory, sampled every 30 s, peaked at 26.4 GB during R18's global placement, with a sign-off function run and other simulations beside it, so a run alone needs less. Results repeat exactly at a fixed thread count, and the committed views hold only at `THREADS=8`, the default. `make handoff` writes the views for chip integration (see the integration notes), and `make views` copies the abstract and the timing models into `views/` after a change that moves them. `build/` is best made a link to a folder outside the checkout.
 
 ## Contents
 
