@@ -128,9 +128,9 @@ Attempts before R18
 -------------------
 
 - f5c0c99, clean checkout: synthesis stopped at ``check -assert`` with the tracker's occupancy arrays left as ``$mem_v2`` cells. Written one bit at a time on 16 row clocks, they were taken for a memory that nothing maps. Each auction row became a vector of its own in 5df32a8.
-- f5c0c99, ``signoff run --only lock,design,bench,coverage,mutants``: bench and coverage passed, but the mutant check's run of the RTL as Yosys reads it failed the workload bench with no mutant on (``read of 008: 00fe01ff resp 0, expected 000001ff resp 0`` at 1,299 ns, the free-block count 127 high). The same RTL as written passed under Verilator with sign-off's gate model. Two trials of ``--only mutants`` split the cause. With each tail count written at a constant index below the row gate, the check passed (26 of 30 and 20 of 20 as before, two survivors outside the change). With the variable part-select of the first version it failed. 5df32a8 keeps the constant index.
+- f5c0c99, ``signoff run --only lock,design,bench,coverage,mutants``: bench and coverage passed, but the mutant check's run of the RTL as Yosys reads it failed the workload bench with no mutant on (``read of 008: 00fe01ff resp 0, expected 000001ff resp 0`` at 1,299 ns, the free-block count 127 high). The same RTL as written passed under Verilator with sign-off's gate model. Two trials of ``--only mutants`` split the cause. With each tail count written at a constant index below the row gate, the check passed (28 of 30 and 20 of 20, as on R16, with the same two survivors outside the change). With the variable part-select of the first version it failed. 5df32a8 keeps the constant index.
 - 5df32a8, clean checkout: stopped by hand in global placement after a review of the row gates (DR-19 in the design review) found their enables on the accept decision, R16's longest path. 961b814 opens each gate on a response at I1 for its row or auction instead.
-- 961b814, ``signoff run --only lock,design,bench,coverage,mutants``: all pass (bench 15 of 15, coverage 99.7% lines and 98.6% branches, mutants 93.3% and 100%).
+- 961b814, ``signoff run --only lock,design,bench,coverage,mutants``: all pass (bench 15 of 15, coverage 99.7% of lines and 98.8% of branches, mutants 28 of 30 and 19 of 20 control). The new control survivor is ``tail_write`` stuck at 1 in the write condition of one count, which the locked testbench never meets with a rejected response, and the unit bench of the free-block manager was written to catch it.
 
 R18
 ---
