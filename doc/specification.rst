@@ -324,7 +324,7 @@ The tree builder gives each gated net a separate subtree and balances the subtre
 - Delay buffers of the tree builder whose whole subtree is late are removed, from the top down.
 - Every subtree that is early is padded at its input with ``BUFx4`` cells, from the top down, so that one cell serves all the registers below it. Registers that share a net with a later subtree get a separate buffer.
 
-The tree builder uses ``BUFx12`` at every level. Before balancing, each buffer that drives registers is therefore resized to the smallest of ``BUFx2`` to ``BUFx12`` whose loads see at most 50 ps of slew at SS and whose latest register is no later than the balancing target of the unsized tree. A later leaf would take the same time from every clock gate enable, and the unit gates had only 77 ps to spare on R16. Buffers above the leaves keep their size. Resizing them too on R16's tree saved another 1.2 mW, but the smaller buffers slowed the edge into every cell below, and the latest registers moved out by 110 to 150 ps.
+The tree builder uses ``BUFx12`` at every level. Before balancing, each buffer that drives registers is therefore resized to the smallest of ``BUFx2`` to ``BUFx12`` whose loads see at most 50 ps of slew at SS and whose latest register is no later than the balancing target of the unsized tree. A later leaf would take the same time from every clock gate enable, and the unit gates had only 77 ps to spare on R16. Buffers above the leaves keep their size. Resizing them too on R16's tree saved another 1.2 mW, but the smaller buffers slowed the edge into every cell below, and the latest registers moved out by 110 to 150 ps. The bound adds each trial's arc delay to wire delays read before sizing, and on the per-auction gates (X11) it let the balancing target move 24.7 ps later, so it is not yet sound.
 
 Three rounds correct the error in the estimated buffer delays. The unit and lane gates keep their place directly below the root buffers, and padding above a gate only delays the gated edge, so their enables keep the margin that the gating report shows.
 
