@@ -251,7 +251,12 @@ X11 is ``make grt THREADS=8`` on a clean checkout of 8a0a47e. Synthesis gave 82,
 
 - The unsized tree's 99.8th percentile was 541.1 ps, 24 ps later than R16's, and after the leaf sizing the balancer found 565.8 ps. On R18's design the sizing had held it (552.9 ps before, 553.4 ps after). The sizing's bound adds each trial's arc delay to the wire delays read before sizing, so it does not see what a weaker leaf does to the edge at its loads. This was not resolved.
 - The ``aclk`` miss is again a scan input into a chain's first flop, ``scan_in[7]`` into ``u_config.tick_entry[7][11]/SI`` through five delay cells of the chain-link pass, whose ``aclk`` edge comes 210 ps before the mean register arrival that the port's ``func`` budget counts from.
-- At global routing, X11's setup repair began at -87.5 ps on 3,319 endpoints, worst at the chain head ``u_config.tick_entry[18][2]/SI``, and the run was stopped during that repair.
+- At global routing, X11's setup repair went from -87.5 ps on 3,319 endpoints, worst at the chain head ``u_config.tick_entry[18][2]/SI``, to +10.1 ps. The stage ended with no overflow, setup met and hold missed only at the two chain heads on ``aclk``, whose delay cells the setup repair had taken back. X11 was stopped in the ``shift`` session of the stage::
+
+    setup_wns_slow_clk_ps 9.5
+    setup_wns_slow_aclk_ps 23.4
+    hold_wns_fast_ps -32.8     (u_config.tick_entry[18][2], and -8.4 ps at u_config.tick_entry[7][11])
+    standard_cells 91810
 - X13, the same stage from X11's placement with the leaf sizing switched off (``CLOCK_BUFFER_SIZES=BUFx12_ASAP7_75t_L``), balanced to 541.1 ps, the unsized tree's own 99.8th percentile, with the registers at 525.2 to 570.6 ps. So on this design the sizing added 24.7 ps, and the gates' structure the other 24 ps over R16::
 
     clock_balance: round 1, 14427 sinks, 412.2 to 552.0 ps, target 541.1 ps, step 20.0 ps
@@ -264,5 +269,5 @@ Open after these runs
 
 - Release 1.1 is not signed off, and no routed layout of the gated RTL exists. The power of the gating is known only from R18's tree stage (8.84 mW of standard cells at the workload, 13.5% idle).
 - The later tree (24 ps from the gates' structure, 24.7 ps more from the leaf sizing on X11) must be removed, since it costs every clock gate enable, the chain heads on ``aclk`` and the hold buffers. The power goal leaves room to drop the leaf sizing (0.78 mW on R16's tree), whose bound did not hold on X11.
-- The chain heads on ``aclk`` need their port hold and their ``func`` budget met together, for instance by starting no chain on an ``aclk`` flop.
+- The chain heads on ``aclk`` need their port hold and their ``func`` budget met together, for instance by starting no chain on an ``aclk`` flop. On X11 they are the only misses at global routing.
 - The worst signal slew of release 1.0 (292.7 ps at FF) is not mended. The fanout bound that was meant to mend it broke setup (R18).

@@ -218,12 +218,12 @@ Each row is a run that decided something. Timing is at the slow corner (SS, 0.63
      - r18_power
    * - X11, X12, X13
      - 8a0a47e (X12 with the gates moved to their loads in the working tree, X13 without leaf sizing)
-     - clean checkout, stopped in the setup repair of global routing (X11), and the tree stage again from X11's placement to its balancing (X12, X13)
-     - +2.4 (``aclk`` -104.6)
+     - clean checkout, stopped in the ``shift`` session of global routing (X11), and the tree stage again from X11's placement to its balancing (X12, X13)
+     - +9.5 at global routing (tree stage +2.4, ``aclk`` -104.6)
      - 0
-     - +3.6
+     - -32.8 at global routing (two chain heads on ``aclk``)
+     - 0
      - 
-     - 
-     - 91,339 after the tree
+     - 91,810 after global routing
      - r18_power
 

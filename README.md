@@ -6,7 +6,7 @@ Inhassoro-PIA (`pia`) is the price-improvement auction engine of an options matc
 
 Release 1.0 of `pia` is commit b0feec7, signed off by the release run R17 (SIGNOFF PASS with `--release`). It can still be built from that commit: check it out into a clean folder and run `make signoff` there. Its figures are in `runs/`, in the R12 to R17 record.
 
-Release 1.1 is to take 12% out of the standard cells' power at the same outline, with every target of 1.0 kept (`[[goal]]` on `power_mw`, at most 37.0 mW). Its RTL and flow changes are on main: a clock gate for each auction's tail counts and one for its occupancy, and leaf clock buffers sized to their loads. The power report that led to them, the trials at the tree stage and the attempts so far are in the R18 record in `runs/`. R18, the first full run (a clean checkout of 961b814, moved to 31a6088 at the tree stage), brought the standard cells from 14.73 mW to 8.84 mW at the tree stage (placement estimate with its own workload VCD, about 32.9 mW with the SRAMs), but put 2,096 delay cells on chain links and was stopped at global routing at -98.3 ps. The present design, 8a0a47e, moves the gates and drops a harmful fanout bound. Its tree-stage trial X11 met setup on the estimate, but its tree came out later still (balancing target 565.8 ps against R16's 517.1 ps), with a 104.6 ps `aclk` miss where a scan input meets a chain's first flop and 3,027 hold buffers, so it was not routed. Until 1.1 is signed off, the figures below are those of release 1.0, and `views/` holds 1.0's abstract and timing models, so sign-off's `rebuilt` check fails at this commit until `make views` copies the views of a 1.1 run.
+Release 1.1 is to take 12% out of the standard cells' power at the same outline, with every target of 1.0 kept (`[[goal]]` on `power_mw`, at most 37.0 mW). Its RTL and flow changes are on main: a clock gate for each auction's tail counts and one for its occupancy, and leaf clock buffers sized to their loads. The power report that led to them, the trials at the tree stage and the attempts so far are in the R18 record in `runs/`. R18, the first full run (a clean checkout of 961b814, moved to 31a6088 at the tree stage), brought the standard cells from 14.73 mW to 8.84 mW at the tree stage (placement estimate with its own workload VCD, about 32.9 mW with the SRAMs), but put 2,096 delay cells on chain links and was stopped at global routing at -98.3 ps. The present design, 8a0a47e, moves the gates and drops a harmful fanout bound. Its tree-stage trial X11 met setup on the estimate, but its tree came out later still (balancing target 565.8 ps against R16's 517.1 ps), with a 104.6 ps `aclk` miss where a scan input meets a chain's first flop and 3,027 hold buffers. At global routing it met setup (+9.5 ps) with no overflow, and missed hold only at two such chain heads (-32.8 ps at FF), and it was not routed. Until 1.1 is signed off, the figures below are those of release 1.0, and `views/` holds 1.0's abstract and timing models, so sign-off's `rebuilt` check fails at this commit until `make views` copies the views of a 1.1 run.
 
 ## RTL freeze and outline
 
