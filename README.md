@@ -82,7 +82,7 @@ The clock tree stage balances the built tree, and the chains are stitched by clo
 - The power grid is fed at modelled bump positions, and the drop must be analysed again with the chip's bump map.
 - Two mutants survive, neither of which changes a port (F01).
 - R17 began at fec9045 and was moved to the release commit before its sign-off runs, instead of starting there.
-- Release 1.1 is not signed off, and no routed layout of the gated RTL exists. R18 put 2,096 delay cells on chain links in the tree stage, over the bound of 2,000, and missed setup by 98.3 ps at global routing. The trial X11 of the present design came out of the tree stage 49 ps later than R16 with an `aclk` miss. What is known and what is open is listed at the end of the R18 record.
+- Release 1.1 is not signed off, and no routed layout of the gated RTL exists. R18 put 2,096 delay cells on chain links in the tree stage, over the bound of 2,000, and missed setup by 98.3 ps at global routing. The trial X11 of the present design came out of the tree stage 49 ps later than R16, and at global routing it missed hold only at two chain heads on `aclk` (-32.8 ps at FF). What is known and what is open is listed at the end of the R18 record.
 - The tail counts of the free-block manager are now written one count at a time, and mutants of a single count survive the locked testbench, which never reaches some counts with some values. At 8a0a47e the mutant check passes with 26 of 30 (86.7%, at least 85% needed) and 20 of 20 control mutants. The two new survivors hold bit 0 of the written professional count at 0, at auction 10, tick 27 and at auction 14, tick 25. The unit bench of the free-block manager fails on each of them (23 failed checks, on a copy of the RTL with the mutant written in), as it does on the survivor of 961b814 (`tail_write` stuck at 1 for one count) at each of the 512 counts.
 
 ## Tools
