@@ -262,12 +262,14 @@ X11 is ``make grt THREADS=8`` on a clean checkout of 8a0a47e. Synthesis gave 82,
     clock_balance: round 1, 14427 sinks, 412.2 to 552.0 ps, target 541.1 ps, step 20.0 ps
     clock_balance: 180 buffers removed, 327 added, sinks 525.2 to 570.6 ps, 1% to 99% 527.5 to 567.0 ps
 
+  X13 ended its tree stage with +5.3 ps of setup on ``clk``, -53.4 ps on ``aclk`` at a chain head again, +7.2 ps of hold, registers at 523.3 to 584.7 ps, 1,821 delay cells on chain links, 2,439 hold buffers and 90,526 cells. Its worst register clock-pin slew was still 84.7 ps (``u_ingress.input_data[124]``), so the sizing did not cause that one.
+
 - X12, the same stage with every clock gate first moved to the centre of the cells that it drives, balanced to 566.9 ps, so the gates' placement is not what made the tree later. It was stopped after balancing.
 
 Open after these runs
 ---------------------
 
 - Release 1.1 is not signed off, and no routed layout of the gated RTL exists. The power of the gating is known only from R18's tree stage (8.84 mW of standard cells at the workload, 13.5% idle).
-- The later tree (24 ps from the gates' structure, 24.7 ps more from the leaf sizing on X11) must be removed, since it costs every clock gate enable, the chain heads on ``aclk`` and the hold buffers. The power goal leaves room to drop the leaf sizing (0.78 mW on R16's tree), whose bound did not hold on X11.
+- The later tree (24 ps from the gates' structure, 24.7 ps more from the leaf sizing on X11) must be removed, since it costs every clock gate enable, the chain heads on ``aclk`` and the hold buffers. The power goal leaves room to drop the leaf sizing (0.78 mW on R16's tree), whose bound did not hold on X11. Without it (X13) the tree stage put 1,821 delay cells on chain links and 2,439 hold buffers, against X11's 1,985 and 3,027.
 - The chain heads on ``aclk`` need their port hold and their ``func`` budget met together, for instance by starting no chain on an ``aclk`` flop. On X11 they are the only misses at global routing.
 - The worst signal slew of release 1.0 (292.7 ps at FF) is not mended. The fanout bound that was meant to mend it broke setup (R18).
