@@ -232,6 +232,52 @@ for chain in chains:
         _, j, k = min(candidates)
         chain[-1], chains[j][k] = chains[j][k], chain[-1]
 
+# CHAIN HEADS
+# scan_in keeps a core link budget on clk in mission mode and a zero hold budget in shift. A chain that
+# starts on a register behind the AXI clock gate needs delay cells for the shift hold, and those broke
+# the mission-mode budget on the later tree of the gated design (X11: -104.6 ps on aclk at the head of
+# chain 7, X13: -53.4 ps). Each chain therefore starts on the first register of its own that is clocked
+# from clk without passing the AXI clock gate.
+AXI_CLOCK_GATE = "u_aclk_gate.u_cell"
+
+
+def clock_domain(inst):
+    net = inst.findITerm("CLK").getNet()
+    domain = "clk"
+    for _ in range(64):
+        if net is None:
+            return "none"
+        if any(bterm.getName() == "clk" for bterm in net.getBTerms()):
+            return domain
+        iterm = driver(net)
+        if iterm is None:
+            return "none"
+        cell = iterm.getInst()
+        master = cell.getMaster().getName()
+        if cell.getName() == AXI_CLOCK_GATE:
+            domain = "aclk"
+        if master.startswith("ICG"):
+            net = cell.findITerm("CLK").getNet()
+        elif re.match(r"(BUF|INV)", master) and single_input(cell) is not None:
+            net = single_input(cell).getNet()
+        else:
+            return "none"
+    return "none"
+
+
+if block.findInst(AXI_CLOCK_GATE) is None:
+    fail(f"no AXI clock gate {AXI_CLOCK_GATE}")
+moved_heads = 0
+for i, chain in enumerate(chains):
+    if clock_domain(chain[0]) == "clk":
+        continue
+    pick = next((k for k in range(1, len(chain) - 1)
+                 if clock_domain(chain[k]) == "clk" and chain[k] not in (first_stage, second_stage)), None)
+    if pick is None:
+        fail(f"chain {i} holds no register on clk outside the reset synchroniser to start on")
+    chain.insert(0, chain.pop(pick))
+    moved_heads += 1
+
 # SCAN ENABLE
 _, scan_enable = port_net("scan_en")
 gates = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("ICG")]
@@ -292,6 +338,10 @@ if max(lengths) - min(lengths) > 1:
 if sum(lengths) != total or len({inst.getName() for chain in chains for inst in chain}) != total:
     fail("chains do not hold every scan flop exactly once")
 unreset_ends = [i for i, chain in enumerate(chains) if not resets(chain[-1])]
+head_domains = [clock_domain(chain[0]) for chain in chains]
+for i, domain in enumerate(head_domains):
+    if domain != "clk":
+        fail(f"chain {i} starts on {chains[i][0].getName()}, clocked from {domain}, not clk")
 for i, chain in enumerate(chains):
     if chain[-1] == first_stage:
         fail(f"chain {i} ends on the reset synchroniser's first stage")
@@ -309,8 +359,10 @@ with open(report_path, "w") as report:
     report.write(f"clock_gates_on_scan_en {len(gates)}\n")
     report.write(f"reset_sync_first_stage {first_stage.getName()}\n")
     report.write(f"chains_ending_without_reset {len(unreset_ends)}\n")
+    report.write(f"chain_heads_moved_onto_clk {moved_heads}\n")
     for i, chain in enumerate(chains):
-        report.write(f"chain {i} length {len(chain)} wire_um {wires[i]:.0f} first {chain[0].getName()} last {chain[-1].getName()}\n")
+        report.write(f"chain {i} length {len(chain)} wire_um {wires[i]:.0f} first {chain[0].getName()} ({head_domains[i]}) "
+                     f"last {chain[-1].getName()}\n")
     report.write(f"links_on_one_clock_net {shared} of {len(links)} ({share:.1f}%)\n")
     report.write(f"chain_wire_um {sum(wires):.0f}\n")
 with open(chain_list_path, "w") as chain_list:
@@ -321,5 +373,6 @@ with open(chain_list_path, "w") as chain_list:
 design.writeDb(out_odb)
 print(f"scan_stitch: {total} scan flops in {CHAINS} chains of {min(lengths)} to {max(lengths)}, "
       f"{len(gates)} clock gates on scan_en")
+print(f"scan_stitch: every chain starts on clk, {moved_heads} heads moved there")
 print(f"scan_stitch: {share:.1f}% of chain links on one clock net, {sum(wires):.0f} um of chain wire")
 print(f"scan_stitch: wrote {report_path} and {chain_list_path}")
