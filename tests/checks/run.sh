@@ -45,6 +45,19 @@ expect_failure scan_stitch "were not swapped to scan flops" \
     env IN_ODB="$CHECKS_BUILD/plain_flop.odb" OUT_ODB="$CHECKS_BUILD/plain_flop_scan.odb" \
     REPORT="$CHECKS_BUILD/plain_flop_scan.txt" openroad -threads 4 -no_splash -python -exit flow/scan_stitch.py
 
+# Fourteen of sixteen registers sit behind the AXI clock gate, so some chain has no clk register to start on
+cat > "$CHECKS_BUILD/aclk_chain_head.tcl" <<EOF
+read_lef $KIT/lef/asap7_tech_1x_201209.lef
+read_lef $KIT/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_def $CASES/aclk_chain_head.def
+write_db $CHECKS_BUILD/aclk_chain_head.odb
+EOF
+$OPENROAD "$CHECKS_BUILD/aclk_chain_head.tcl" > "$CHECKS_BUILD/aclk_chain_head.log" 2>&1 ||
+    { echo "FAIL the chain head database was not built"; tail -n 5 "$CHECKS_BUILD/aclk_chain_head.log"; }
+expect_failure scan_chain_head "holds no register on clk outside the reset synchroniser" \
+    env IN_ODB="$CHECKS_BUILD/aclk_chain_head.odb" OUT_ODB="$CHECKS_BUILD/aclk_chain_head_scan.odb" \
+    REPORT="$CHECKS_BUILD/aclk_chain_head_scan.txt" openroad -threads 4 -no_splash -python -exit flow/scan_stitch.py
+
 expect_failure scan_flush "MISS load chain 3" \
     $SCRIPTS/scan_flush.sh $CASES/scan_chain_break.v $CASES/scan_chain_break.chains
 
