@@ -172,117 +172,6 @@ set_propagated_clock [all_clocks]
 set clock_trimmed 0
 set clock_padded 0
 set step $::env(CLOCK_BALANCE_STEP_PS)
-set block [ord::get_db_block]
-estimate_parasitics -placement
-clock_tree_build
-
-# LATE GATES
-# The tree builder hangs a clock gate at the level of the registers beside it, so everything below the
-# gate comes the gate and its own subtree later. On X13 the sinks of the per-auction gates reached
-# 541.9 ps against a median of 462.1 ps and set the target 24 ps later than R16's. Each gate moves its
-# clock input up past the buffer that drives it while its latest sink stays no earlier than the median
-# of all sinks, and never past another gate. The balance below then pads the gate's subtree at its
-# input, one buffer for all its sinks. A move takes the same time from the gate's enable, so a gate
-# moves only while its enable keeps the setup margin and a balance step, and a net takes no more than
-# CLOCK_GATE_NET_LOADS loads, since a heavier net slows every edge on it.
-proc clock_gate_sinks {node} {
-  global clock_children clock_sinks
-  set pins $clock_sinks($node)
-  foreach child $clock_children($node) { lappend pins {*}[clock_gate_sinks $child] }
-  return $pins
-}
-
-proc clock_latest {pins} {
-  set arrivals {}
-  foreach pin $pins {
-    set arrival [get_property [get_pins $pin] arrival_max_rise]
-    if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} continue
-    lappend arrivals $arrival
-  }
-  if {![llength $arrivals]} { return "" }
-  return [lindex [lsort -real $arrivals] end]
-}
-
-# Every move is planned on the arrivals of the built tree before any is made. A gate below a moved gate
-# counts that gate's move.
-proc clock_gates_plan {node shift} {
-  global clock_children clock_median_all clock_gate_moves clock_net_loads
-  set block [ord::get_db_block]
-  set margin [expr {$::env(SETUP_MARGIN_PS) + $::env(CLOCK_BALANCE_STEP_PS)}]
-  foreach child $clock_children($node) {
-    set inst [$block findInst $child]
-    if {![string match ICG* [[$inst getMaster] getName]]} {
-      clock_gates_plan $child $shift
-      continue
-    }
-    set latest [clock_latest [clock_gate_sinks $child]]
-    set enable_slack [get_property [get_pins $child/ENA] slack_max]
-    if {$enable_slack eq "" || $enable_slack eq "INF"} { set enable_slack 1e9 }
-    set net [[$inst findITerm CLK] getNet]
-    set removed 0.0
-    set passed {}
-    while {$latest ne "" && [llength $passed] < 8} {
-      set driver ""
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-      }
-      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
-      set name [$driver getName]
-      set delay [expr {[get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
-      if {$latest - $shift - $removed - $delay < $clock_median_all} break
-      if {$enable_slack - $shift - $removed - $delay < $margin} break
-      set upper [[$driver findITerm A] getNet]
-      set upper_name [$upper getName]
-      if {![info exists clock_net_loads($upper_name)]} {
-        set clock_net_loads($upper_name) 0
-        foreach iterm [$upper getITerms] { if {[$iterm isInputSignal]} { incr clock_net_loads($upper_name) } }
-      }
-      if {$clock_net_loads($upper_name) + 1 > $::env(CLOCK_GATE_NET_LOADS)} break
-      set removed [expr {$removed + $delay}]
-      lappend passed $name
-      set net $upper
-    }
-    if {[llength $passed]} {
-      incr clock_net_loads([$net getName])
-      lappend clock_gate_moves [list $child [$net getName] $passed $removed [expr {$latest - $shift}]]
-    }
-    clock_gates_plan $child [expr {$shift + $removed}]
-  }
-}
-
-set arrivals [clock_sink_arrivals]
-set clock_median_all [lindex $arrivals [expr {[llength $arrivals] / 2}]]
-set clock_gate_moves {}
-clock_gates_plan root 0.0
-set clock_gate_levels 0
-foreach move $clock_gate_moves {
-  lassign $move gate upper passed removed latest
-  set input [[$block findInst $gate] findITerm CLK]
-  $input disconnect
-  $input connect [$block findNet $upper]
-  incr clock_gate_levels [llength $passed]
-  puts [format "clock_balance: gate %s moved up %d levels to %s, %.1f ps, latest sink was %.1f ps" $gate [llength $passed] $upper $removed $latest]
-}
-# A buffer passed by a gate and left without loads goes, with its net, from the bottom up
-set clock_gates_dropped 0
-foreach move $clock_gate_moves {
-  foreach name [lindex $move 2] {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} continue
-    set output [clock_cell_output $inst]
-    set loads 0
-    if {$output ne "NULL"} {
-      foreach iterm [$output getITerms] { if {[$iterm isInputSignal]} { incr loads } }
-      if {[llength [$output getBTerms]]} { incr loads }
-    }
-    if {$loads} continue
-    odb::dbInst_destroy $inst
-    if {$output ne "NULL"} { odb::dbNet_destroy $output }
-    incr clock_gates_dropped
-  }
-}
-puts [format "clock_balance: %d clock gates moved up %d levels in all, %d buffers left without loads removed, median of all sinks %.1f ps" \
-  [llength $clock_gate_moves] $clock_gate_levels $clock_gates_dropped $clock_median_all]
 estimate_parasitics -placement
 clock_tree_build
 set arrivals [clock_sink_arrivals]
@@ -291,6 +180,7 @@ set target [lindex $arrivals [expr {int(floor([llength $arrivals] * (1.0 - $::en
 # LATE BRANCHES
 # The buffers that the tree stage adds for the SRAMs and for far registers hang below a leaf, so their
 # sinks come late. Each moves up the tree while its sinks are later than the target.
+set block [ord::get_db_block]
 foreach buffer [get_cells {sram_clock_buffer_* clock_slew_buffer_*}] {
   set input [[$block findInst [get_full_name $buffer]] findITerm A]
   foreach level {1 2 3} {

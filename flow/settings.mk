@@ -69,8 +69,6 @@ CLOCK_SLEW_TARGET_PS := 60
 CLOCK_BALANCE_BUFFER := BUFx4_ASAP7_75t_L
 CLOCK_BALANCE_STEP_PS := 20
 CLOCK_BALANCE_OUTLIER_SHARE := 0.002
-# Loads on one tree net after clock gates are moved up onto it. The tree builder's nets carry two or three.
-CLOCK_GATE_NET_LOADS := 6
 HOLD_MARGIN_PS := 15
 SCAN_HOLD_MARGIN_PS := 10
 # Paths from input ports, 15 ps and the 13 ps that R15 lost on one between estimate and extraction
