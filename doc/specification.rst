@@ -324,7 +324,9 @@ The tree builder gives each gated net a separate subtree and balances the subtre
 - Delay buffers of the tree builder whose whole subtree is late are removed, from the top down.
 - Every subtree that is early is padded at its input with ``BUFx4`` cells, from the top down, so that one cell serves all the registers below it. Registers that share a net with a later subtree get a separate buffer.
 
-The tree builder uses ``BUFx12`` at every level. Before balancing, each buffer that drives registers is therefore resized to the smallest of ``BUFx2`` to ``BUFx12`` whose loads see at most 50 ps of slew at SS and whose latest register is no later than the balancing target of the unsized tree. A later leaf would take the same time from every clock gate enable, and the unit gates had only 77 ps to spare on R16. Buffers above the leaves keep their size. Resizing them too on R16's tree saved another 1.2 mW, but the smaller buffers slowed the edge into every cell below, and the latest registers moved out by 110 to 150 ps. The bound adds each trial's arc delay to wire delays read before sizing, and on the per-auction gates (X11) it let the balancing target move 24.7 ps later, so it is not yet sound.
+The per-auction gates make the tree later. The tree builder balances the number of levels below the root, counts a clock gate as one level, and so hangs each per-auction gate at the depth of the registers beside it. Its 64 or 128 registers then come the gate and its own two-level subtree later than those registers. On X13 those gates were clocked at 400 to 456 ps at SS, against 150 to 280 ps for the unit gates, and their registers at up to 541.9 ps, against a median of 462.1 ps for all registers. They set the balancing target 24 ps later than R16's (541.1 against 517.1 ps). Moving the gates up the tree after it was built (X15) gained only 4.2 ps, because the nets above them took up to 13 gate clock pins and slowed, and it moved four unit gates up to 62 ps earlier, which their enables pay for. So the flow keeps the builder's placement of the gates, and the later target is the price of the gates (see the R18 record for its cost in hold buffers and chain-link delay cells).
+
+The tree builder uses ``BUFx12`` at every level, and the tree stage keeps that size. Two sizing schemes were tried and neither is in the flow. Sizing every buffer on R16's tree saved 1.8 to 2.1 mW, but the smaller buffers slowed the edge into every cell below, and the latest registers moved out by 110 to 150 ps. Sizing only the leaves, to 50 ps of slew at SS within a latency bound, saved 0.78 mW on R16's tree. Its bound added each trial's arc delay to wire delays read before sizing, and on X11 the balancing target moved 24.7 ps later than without the sizing (X13). The power goal of release 1.1 does not need those 0.78 mW, so the tree's power is reduced by the clock gates alone.
 
 Three rounds correct the error in the estimated buffer delays. The unit and lane gates keep their place directly below the root buffers, and padding above a gate only delays the gated edge, so their enables keep the margin that the gating report shows.
 
@@ -413,6 +415,8 @@ Scan
 Full scan in eight chains of equal length (within one flop), stitched after global placement by an OpenDB script in the flow, because ``scan_replace`` is not usable on ASAP7. ASAP7 scan flops have only an inverted output. Chains therefore invert at each flop, and the shift simulation allows for it. No chain ends on a synchroniser's first stage.
 
 The flops are grouped by the clock net on their ``CLK`` pin, and a group of more than 16 flops is cut into 20 um tiles. Groups are taken north to south in 10 um strips, and the flops of a group in serpentine strips of four rows, before the sequence is cut into the eight chains. Consecutive flops then share a clock gate on most links, and such a link seldom needs a delay cell for hold (see Hold margins).
+
+Every chain starts on a register clocked from ``clk`` without the AXI clock gate. ``scan_in`` keeps a core link budget of 530 ps on ``clk`` in mission mode and a hold budget of zero in shift. A chain that starts behind the AXI clock gate needs delay cells at its head for the shift hold, and on the gated design those broke the mission-mode budget (X11: -104.6 ps on ``aclk`` at the head of chain 7; X13: -53.4 ps). The stitcher moves the first such register of a chain to its head, reports the clock of each head, and stops if a chain has none.
 
 ``scan_en`` drives all scan flops and the test enables of all clock gates through a dedicated buffer tree, built in the scan stage from the north pin. Its loads are split at the median of the longer side until each cluster holds at most 32 loads within a 20 um half-perimeter, and each cluster gets a ``BUFx6f`` leaf at its centre. Trunk levels of ``BUFx12`` with at most 16 loads each, and a diameter bound that doubles at every level from 80 um, lead back to the pin. The scan stage fails if any ``SE`` pin is above 288 ps of slew, which is 10% below the Liberty's 320 ps.
 
