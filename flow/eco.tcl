@@ -44,8 +44,10 @@ proc swap {inst twin reason} {
 }
 
 # SLEW
-# A pin within 5% of the slew limit at either corner gets a faster driver.
-set limit [expr {0.95 * $::env(MAX_SLEW_PS)}]
+# A pin within 10% of the slew limit at either corner gets a faster driver, the margin that the flow
+# keeps before routing. With 5% here, R16 signed off at 292.7 ps of 320 ps on a repair net that routing
+# had lengthened.
+set limit [expr {0.90 * $::env(MAX_SLEW_PS)}]
 foreach pin [get_pins -hierarchical * -filter "direction == input"] {
   if {[get_property $pin slew_max] <= $limit} continue
   foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
