@@ -80,6 +80,10 @@ The tree stage balanced to 541.1 ps as X13 did, and the ``aclk`` miss at the cha
 - Global routing had no overflow (23.97% of the resources used, M2 at 51.8%). Its ``func`` setup repair went from -78.2 ps on 3,347 endpoints to +10.1 ps. Hold repair then added 447 buffers in ``func`` (262 of them on input ports with their 30 ps margin) and 121 in ``shift``, and the stage ended at -8.3 ps (TNS -37.9 ps), worst from ``u_ingress.i1_valid`` into the occupancy row of auction 9. That capture register is clocked 80 ps before the launch at SS with the 5% derates, of which the clock reconvergence credit gives back 9.5 ps.
 - The later tree is the price of the per-auction gates (P02): against R16 it costs 572 more hold buffers at the tree stage and 3.2 ps of the worst gate enable's slack, and it puts 40 fewer delay cells on chain links. The register arrivals spread over 61.4 ps after the tree stage and 64.6 ps after global routing, against 54.9 ps on R16.
 
+X14's layout after global routing (``flow/layout_picture.tcl`` on its ``7_grt.odb``, reduced to 800 pixels and 64 colours as ``make readme-picture`` does): the four ladder banks west and the four store banks in the middle and east, under the M5, M6 and M7 straps, with the cells spread over the whole core.
+
+.. image:: ../doc/images/x14_grt.png
+
 X15: moving the gates up the tree
 ---------------------------------
 
