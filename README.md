@@ -6,7 +6,7 @@ Inhassoro-PIA (`pia`) is the price-improvement auction engine of an options matc
 
 Release 1.0 of `pia` is commit b0feec7, signed off by the release run R17 (SIGNOFF PASS with `--release`). It can still be built from that commit: check it out into a clean folder and run `make signoff` there. Its figures are in `runs/`, in the R12 to R17 record.
 
-Release 1.1 is to take 12% out of the standard cells' power at the same outline, with every target of 1.0 kept (`[[goal]]` on `power_mw`, at most 37.0 mW). Its RTL and flow changes are on main: a clock gate for each auction's tail counts and one for its occupancy, and leaf clock buffers sized to their loads. The power report that led to them, the trials at the tree stage and the attempts so far are in the R18 record in `runs/`. R18, the first full run (a clean checkout of 961b814, moved to 31a6088 at the tree stage), brought the standard cells from 14.73 mW to 8.84 mW at the tree stage (placement estimate with its own workload VCD, about 32.9 mW with the SRAMs), but put 2,096 delay cells on chain links and was stopped at global routing at -98.3 ps. The present design, 8a0a47e, moves the gates and drops a harmful fanout bound. Its tree-stage trial X11 met setup on the estimate, but its tree came out later still (balancing target 565.8 ps against R16's 517.1 ps), with a 104.6 ps `aclk` miss where a scan input meets a chain's first flop and 3,027 hold buffers. At global routing it met setup (+9.5 ps) with no overflow, and missed hold only at two such chain heads (-32.8 ps at FF), and it was not routed. Until 1.1 is signed off, the figures below are those of release 1.0, and `views/` holds 1.0's abstract and timing models, so sign-off's `rebuilt` check fails at this commit until `make views` copies the views of a 1.1 run.
+Release 1.1 is to take 12% out of the standard cells' power at the same outline, with every target of 1.0 kept (`[[goal]]` on `power_mw`, at most 37.0 mW). Its RTL and flow changes are on main: a clock gate for each auction's tail counts and one for its occupancy row (8a0a47e), scan chains that each start on a `clk` register, and an ECO stage that gives a faster driver to any pin within 10% of the slew limit. The leaf clock buffer sizing tried for it is out of the flow again, since its latency bound did not hold. R18, the first full run, brought the standard cells from 14.73 mW to 8.84 mW at the tree stage (placement estimate with its own workload VCD, about 32.9 mW with the SRAMs), and was stopped at global routing. On the present design the trial X14 (9eabe3e, from X11's placement) reached global routing with no overflow, hold +10.0 ps at FF and setup -8.3 ps at SS on the estimate, with 1,824 delay cells on chain links. Its tree balances 24 ps later than R16's (541.1 against 517.1 ps), which is the price of the per-auction gates: the tree builder hangs each at the depth of the registers beside it. The power report, the trials and the attempts are in the R18 and R19 records in `runs/`. R19, a clean run of a619626, is the deciding run of 1.1. Until 1.1 is signed off, the figures below are those of release 1.0, and `views/` holds 1.0's abstract and timing models, so sign-off's `rebuilt` check fails at this commit until `make views` copies the views of a 1.1 run.
 
 ## RTL freeze and outline
 
@@ -82,7 +82,7 @@ The clock tree stage balances the built tree, and the chains are stitched by clo
 - The power grid is fed at modelled bump positions, and the drop must be analysed again with the chip's bump map.
 - Two mutants survive, neither of which changes a port (F01).
 - R17 began at fec9045 and was moved to the release commit before its sign-off runs, instead of starting there.
-- Release 1.1 is not signed off, and no routed layout of the gated RTL exists. R18 put 2,096 delay cells on chain links in the tree stage, over the bound of 2,000, and missed setup by 98.3 ps at global routing. The trial X11 of the present design came out of the tree stage 49 ps later than R16, and at global routing it missed hold only at two chain heads on `aclk` (-32.8 ps at FF). What is known and what is open is listed at the end of the R18 record.
+- Release 1.1 is not signed off, and no routed layout of the gated RTL has passed sign-off. The trial X14 of the present flow ended global routing 8.3 ps short of setup at SS on the estimate, and its register clock arrivals spread over 64.6 ps at SS against R16's 54.9 ps. Both are listed at the end of the R19 record.
 - The tail counts of the free-block manager are now written one count at a time, and mutants of a single count survive the locked testbench, which never reaches some counts with some values. At 8a0a47e the mutant check passes with 26 of 30 (86.7%, at least 85% needed) and 20 of 20 control mutants. The two new survivors hold bit 0 of the written professional count at 0, at auction 10, tick 27 and at auction 14, tick 25. The unit bench of the free-block manager fails on each of them (23 failed checks, on a copy of the RTL with the mutant written in), as it does on the survivor of 961b814 (`tail_write` stuck at 1 for one count) at each of the 512 counts.
 
 ## Tools
