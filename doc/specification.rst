@@ -324,7 +324,7 @@ The tree builder gives each gated net a separate subtree and balances the subtre
 - Delay buffers of the tree builder whose whole subtree is late are removed, from the top down.
 - Every subtree that is early is padded at its input with ``BUFx4`` cells, from the top down, so that one cell serves all the registers below it. Registers that share a net with a later subtree get a separate buffer.
 
-The per-auction gates make the tree later. The tree builder balances the number of levels below the root, counts a clock gate as one level, and so hangs each per-auction gate at the depth of the registers beside it. Its 64 or 128 registers then come the gate and its own two-level subtree later than those registers. On X13 those gates were clocked at 400 to 456 ps at SS, against 150 to 280 ps for the unit gates, and their registers at up to 541.9 ps, against a median of 462.1 ps for all registers. They set the balancing target 24 ps later than R16's (541.1 against 517.1 ps). Moving the gates up the tree after it was built gained only 4.2 ps (X15). Without a bound on the loads, 15 gate clock pins went onto one net, which slowed, and with a bound of six loads fewer gates could move. It also moved four unit gates up to 62 ps earlier, which their enables pay for. So the flow keeps the builder's placement of the gates, and the later target is the price of the gates (its cost in hold buffers and chain-link delay cells is in the R19 record, section X14).
+The per-auction gates make the tree later. The tree builder's latency balancer delays each per-auction gate's clock to about the arrival of the registers beside it, so its 64 or 128 registers come the gate and its own two-level subtree later than those registers. Its ``-balance_levels`` option is not the cause: without it the tree stage balanced to the same target (X16). On X13 those gates were clocked at 400 to 456 ps at SS, against 150 to 280 ps for the unit gates, and their registers at up to 541.9 ps, against a median of 462.1 ps for all registers. They set the balancing target 24 ps later than R16's (541.1 against 517.1 ps). Moving the gates up the tree after it was built gained only 4.2 ps (X15). Without a bound on the loads, 15 gate clock pins went onto one net, which slowed, and with a bound of six loads fewer gates could move. It also moved four unit gates up to 62 ps earlier, which their enables pay for. So the flow keeps the builder's placement of the gates, and the later target is the price of the gates (its cost in hold buffers and chain-link delay cells is in the R19 record, section X14).
 
 The tree builder uses ``BUFx12`` at every level, and the tree stage keeps that size. Two sizing schemes were tried and neither is in the flow. Sizing every buffer on R16's tree saved 1.8 to 2.1 mW, but the smaller buffers slowed the edge into every cell below, and the latest registers moved out by 110 to 150 ps. Sizing only the leaves, to 50 ps of slew at SS within a latency bound, saved 0.78 mW on R16's tree. Its bound added each trial's arc delay to wire delays read before sizing, and on X11 the balancing target moved 24.7 ps later than without the sizing (X13). The power goal of release 1.1 does not need those 0.78 mW, so the tree's power is reduced by the clock gates alone.
 

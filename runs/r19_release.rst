@@ -17,7 +17,7 @@ The balancing target is the 99.8th percentile of the register arrivals at SS on 
     X13  probe: gate u_free_blocks.g_tail_auction\[3\].u_gate.u_cell 128 533.0 406.6 15
     X13  probe: gate u_free_blocks.g_tail_auction\[1\].u_gate.u_cell 128 531.7 406.8 15
 
-On X13 the 32 per-auction gates take their clock at 400 to 456 ps, the depth of the registers beside them, while the unit gates take it at 150 to 280 ps. The tree builder balances the number of levels and counts a gate as one level, so the 3,072 registers below those gates come the gate and its two-level subtree later, up to 541.9 ps against a median of 462.1 ps, and set the target. The median register is no later than on R16 (462.1 against 467.4 ps). The 24 ps is therefore the structure of the per-auction gates in the built tree, not the gates' placement (X12 in the R18 record) and not the leaf sizing (which added its own 24.7 ps on X11).
+On X13 the 32 per-auction gates take their clock at 400 to 456 ps, the depth of the registers beside them, while the unit gates take it at 150 to 280 ps. The tree builder's latency balancer (``Balancing latency for clock clk``, 148 delay buffers) delays those gates' clocks to about the arrival of the registers beside them, so the 3,072 registers below them come the gate and its two-level subtree later, up to 541.9 ps against a median of 462.1 ps, and set the target. The median register is no later than on R16 (462.1 against 467.4 ps). The 24 ps is therefore the structure of the per-auction gates in the built tree, not the gates' placement (X12 in the R18 record) and not the leaf sizing (which added its own 24.7 ps on X11).
 
 X14: chains start on clk, no leaf sizing
 ----------------------------------------
@@ -96,6 +96,16 @@ X15 is X14's placement with ``flow/clock_balance.tcl`` of 165e92f: before the ta
     cts: 1795 delay cells on chain links
 
 The target fell by 4.2 ps only, because the nets that took the gates slowed: a probe of the same move with no load bound on X13 had put 15 gate clock pins on one net and reached 528.8 ps. The tree stage ended at -0.6 ps of setup on ``clk`` against X14's +5.3 ps, with 2,653 hold buffers against 2,439. The move was taken out again (ceee05c) and X15 was stopped at the start of global routing.
+
+X16: the tree builder without ``-balance_levels``
+-------------------------------------------------
+
+X16 is X14's placement with ``-balance_levels`` taken off ``clock_tree_synthesis`` in a scratch copy of ``flow/cts.tcl``. The builder's latency balancer inserted the same 148 delay buffers, and the balance found the same target::
+
+    clock_balance: round 1, 14427 sinks, 412.2 to 552.0 ps, target 541.1 ps, step 20.0 ps
+    clock_balance: 180 buffers removed, 327 added, sinks 525.2 to 570.6 ps, 1% to 99% 527.5 to 567.0 ps
+
+The option is therefore not what places the per-auction gates, and the flow keeps it. X16 was stopped in the tree stage's timing repair.
 
 Open after these trials
 -----------------------
