@@ -227,7 +227,7 @@ Each row is a run that decided something. Timing is at the slow corner (SS, 0.63
      - 91,810 after global routing
      - r18_power
    * - P02, X14, X15, X16
-     - fec9045 and 8a0a47e (P02), 9eabe3e (X14), 165e92f (X15), 840c52d without ``-balance_levels`` (X16)
+     - fec9045 and 8a0a47e (P02), 9eabe3e (X14), 165e92f (X15), 5d75c05 without ``-balance_levels`` (X16)
      - the tree stage up to its slew buffers on R16's and X13's placements (P02); from X11's global placement through global routing (X14) and through the tree stage (X15, X16), at ``THREADS=7``
      - -8.3 at global routing (X14; tree stage +5.3, ``aclk`` +369.8)
      - -37.9
