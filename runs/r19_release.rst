@@ -107,8 +107,77 @@ X16 is X14's placement with ``-balance_levels`` taken off ``clock_tree_synthesis
 
 The option is therefore not what places the per-auction gates, and the flow keeps it. X16 was stopped in the tree stage's timing repair.
 
+R19: the deciding run of a619626
+--------------------------------
+
+R19 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on a clean checkout of a619626 with an empty ``build/``, from 09:16 to 12:28 (3 h 11 min, with CI, X16 and other trials beside it on the 15 cores). The machine's used memory, sampled every 30 s, peaked at 22.2 GB during global placement, with CI beside it. Synthesis gave 82,191 cells with 921 clock gates. The placement, the tree stage and global routing came out exactly as X14's (the same figures at 7 and 8 threads). Detailed routing ended with 0 violations, and the ECO stage made 106 threshold swaps for setup and none for slew, since no pin was within 10% of the limit on the extracted wires::
+
+    setup_before_ps -11.9
+    pass 1 swapped 106 setup_ps 21.7
+    hold_after_ps 6.1
+
+Sign-off failed on ``rebuilt`` alone, which compares ``views/`` (release 1.0's) with the views just built, and the own checks failed on idle power::
+
+    SIGNOFF FAIL pia (not signed off): 28 passed; failed: rebuilt; not applicable: frozen, antenna, levels, faults, record
+    idle_power: load 9.774 mW, idle 1.594 mW
+    idle_power: FAIL idle power is 16.3% of load power, above 15%
+    signoff: failed: signoff idle_power
+
+.. list-table:: R19 against R16 (sign-off unless named)
+   :header-rows: 1
+
+   * - Figure
+     - R16 (release 1.0)
+     - R19
+   * - ``power_mw`` at the workload (goal at most 37.0)
+     - 38.75
+     - 33.94
+   * - Standard cells: clock, sequential, combinational, leakage (mW)
+     - 6.79, 5.05, 2.84, 0.24
+     - 4.99, 2.01, 2.86, 0.25
+   * - Idle power, standard cells (own check, at most 15% of load)
+     - 1.265 of 14.688 mW, 8.6%
+     - 1.594 of 9.774 mW, 16.3%
+   * - Setup ``func`` SS / TT / FF (ps)
+     - +21.6 / +216.7 / +295.1
+     - +35.4 / +215.6 / +297.3
+   * - Hold FF / SS / TT (ps)
+     - +4.8 / +15.9 / +7.9
+     - +5.9 / +20.2 / +11.2
+   * - Clock skew at SS, port registers from the mean arrival, clock-pin slew at TT (ps)
+     - 57.7, 26.7, 53.2
+     - 54.1, 29.6, 56.7
+   * - Register and SRAM clock arrivals at SS (own clock report, ps)
+     - 459.6 to 522.0
+     - 492.6 to 559.4
+   * - Static IR drop
+     - 2.30% (16.09 mV)
+     - 2.28% (15.98 mV)
+   * - Worst unit gate enable at SS (flow, ps)
+     - +77.0 (``u_ingress_gate``)
+     - +78.2 (``u_ingress_gate``)
+   * - Placed cells, utilisation
+     - 88,689, 56.5%
+     - 91,172, 57.1%
+   * - Mutants, control mutants
+     - 93.3%, 100%
+     - 86.7%, 100%
+
+Coverage (99.7% of lines, 98.8% of branches), the bench on RTL and both netlists, equivalence, crossings, DRC and LVS, the grid, routing and electrical checks passed as on R16. The own checks other than idle power passed: scan flush through eight chains of 1,803 to 1,804 flops, the four-state reset on the RTL and the final netlist (0 unknown of 585 samples), SLVT share 10.9%, no shape on the removed layers, the clock report, and 99.9% of flops behind a clock gate.
+
+The clock tree of R19 by kind (``make clock-power``, load window)::
+
+    kind                                cells   loads  span um  int mW   sw mW  tot mW  masters
+    gate                                  921     930     1390   0.248   0.014   0.265  ICGx1:878 ICGx2:43
+    leaf buffer                          2442   14830    20311   0.539   0.532   1.086  BUFx12:2442
+    tree delay buffer                     138     176     1372   0.551   0.155   0.707  BUFx12:138
+    upper buffer                         1316    3745    14115   1.321   1.182   2.511  BUFx12:1316
+    total                                4987                    2.850   2.056   4.934
+
+The gates cut the load window's standard-cell power by a third, but the idle power rose from 1.265 to 1.594 mW. The per-auction gates hang on ``clk`` beside the unit gates, and the tree builder's latency balancer put their clock inputs at the depth of the registers (P02), through trunks of upper and delay buffers that no unit gate switches off. When the block idles and the unit gates close, those trunks keep running. R19's views were not copied, since the run is not signed off.
+
 Open after these trials
 -----------------------
 
-- The register arrivals spread over about 65 ps after global routing, above R16's 57.7 ps at sign-off and the 60 ps that release 1.0 held.
-- Global routing ended 8.3 ps short of setup; detailed routing and the ECO stage's threshold swaps have to recover it.
+- Idle power is 16.3% of load power on R19, above the 15% limit: the per-auction gates' clock trunks run while the block idles.
+- Setup and skew came back at sign-off (R19: +35.4 ps at SS, skew 54.1 ps), but the register arrivals are 33 to 37 ps later than R16's, which costs hold buffers.

@@ -236,3 +236,13 @@ Each row is a run that decided something. Timing is at the slow corner (SS, 0.63
      - 
      - 91,051 after global routing
      - r19_release
+   * - R19
+     - a619626
+     - clean checkout, ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``: SIGNOFF FAIL on ``rebuilt`` only (``views/`` is 1.0's), own check idle power 16.3% (limit 15%); ``power_mw`` 33.94
+     - +35.4
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 91,172
+     - r19_release
