@@ -174,10 +174,32 @@ The clock tree of R19 by kind (``make clock-power``, load window)::
     upper buffer                         1316    3745    14115   1.321   1.182   2.511  BUFx12:1316
     total                                4987                    2.850   2.056   4.934
 
-The gates cut the load window's standard-cell power by a third, but the idle power rose from 1.265 to 1.594 mW. The per-auction gates hang on ``clk`` beside the unit gates, and the tree builder's latency balancer put their clock inputs at the depth of the registers (P02), through trunks of upper and delay buffers that no unit gate switches off. When the block idles and the unit gates close, those trunks keep running. R19's views were not copied, since the run is not signed off.
+The gates cut the load window's standard-cell power by a third, but the idle power rose from 1.265 to 1.594 mW, all of it in the clock group (1.301 mW idle against R16's 0.987 mW; sequential and combinational cells idled at the same 0.29 mW). The per-auction gates hang on ``clk`` beside the unit gates, and the tree builder's latency balancer put their clock inputs at the depth of the registers (P02), through trunks of upper and delay buffers that no unit gate switches off. When the block idles and the unit gates close, those trunks keep running. R19's views were not copied, since the run is not signed off.
+
+P03: which tree cells run while the block idles
+-----------------------------------------------
+
+Probe P03 (``runs/p03_idle_tree.tcl``, on R19's final database, SPEF and the idle window of the idle-power check) takes the 119 tree buffers that sit above or beside the clock gates, which run in every window, and groups them by what lies below each before the first gate::
+
+    probe: auction_only              56 cells 0.3065 mW
+    probe: shared_with_auction       16 cells 0.1060 mW
+    probe: other_gates               24 cells 0.1167 mW
+    probe: registers_only            23 cells 0.1630 mW
+
+The trunks that lead only to per-auction gates take 0.31 mW whatever the block does, and 0.11 mW more is shared with other gates. Idle power has to fall by 0.13 mW to reach 15% of R19's load power. In R16 the same counts and rows sat below the unit gates, which close in idle.
+
+X17: the per-auction gates below the unit gates
+-----------------------------------------------
+
+X17 is a clean checkout of 00029a3 with the per-auction gates moved below their unit gate in the working tree (their clock is the unit's gated clock and their enables lose the unit-enable term), run through the tree stage at ``THREADS=7``. The locked bench (15 of 15), coverage and mutants (26 of 30, the same four survivors; 20 of 20) passed on that RTL, and so did the unit benches. Synthesis gave 82,201 cells. The tree builder's latency balancer again hung the gates at the depth of the registers beside them, now inside the unit's subtree, and the tree stage balanced to 600.6 ps, 59.5 ps later than X14::
+
+    clock_balance: round 1, 14427 sinks, 467.0 to 613.1 ps, target 600.6 ps, step 20.0 ps
+    clock_balance: 224 buffers removed, 279 added, sinks 585.0 to 647.0 ps, 1% to 99% 588.1 to 642.4 ps
+
+A tree that late costs every hold check and the derated clock paths, so the change was not committed.
 
 Open after these trials
 -----------------------
 
-- Idle power is 16.3% of load power on R19, above the 15% limit: the per-auction gates' clock trunks run while the block idles.
+- Idle power is 16.3% of load power on R19, above the 15% limit: the per-auction gates' clock trunks run while the block idles (0.31 mW, P03). Below the unit gates the gates cost 59.5 ps of tree latency (X17). The next step is in the tree stage: lift each per-auction gate up its trunk and put the balance delay below the gate, where it stops with the gate, so that the trunk buffers that lead only to those gates go.
 - Setup and skew came back at sign-off (R19: +35.4 ps at SS, skew 54.1 ps), but the register arrivals are 33 to 37 ps later than R16's, which costs hold buffers.
