@@ -191,7 +191,7 @@ The trunks that lead only to per-auction gates take 0.31 mW whatever the block d
 X17: the per-auction gates below the unit gates
 -----------------------------------------------
 
-X17 is a clean checkout of 00029a3 with the per-auction gates moved below their unit gate in the working tree (their clock is the unit's gated clock and their enables lose the unit-enable term), run through the tree stage at ``THREADS=7``. The locked bench (15 of 15), coverage and mutants (26 of 30, the same four survivors; 20 of 20) passed on that RTL, and so did the unit benches. Synthesis gave 82,201 cells. The tree builder's latency balancer again hung the gates at the depth of the registers beside them, now inside the unit's subtree, and the tree stage balanced to 600.6 ps, 59.5 ps later than X14::
+X17 is a clean checkout of 9926e7d with the per-auction gates moved below their unit gate in the working tree (their clock is the unit's gated clock and their enables lose the unit-enable term), run through the tree stage at ``THREADS=7``. The locked bench (15 of 15), coverage and mutants (26 of 30, the same four survivors; 20 of 20) passed on that RTL, and so did the unit benches. Synthesis gave 82,201 cells. The tree builder's latency balancer again hung the gates at the depth of the registers beside them, now inside the unit's subtree, and the tree stage balanced to 600.6 ps, 59.5 ps later than X14::
 
     clock_balance: round 1, 14427 sinks, 467.0 to 613.1 ps, target 600.6 ps, step 20.0 ps
     clock_balance: 224 buffers removed, 279 added, sinks 585.0 to 647.0 ps, 1% to 99% 588.1 to 642.4 ps

@@ -247,7 +247,7 @@ Each row is a run that decided something. Timing is at the slow corner (SS, 0.63
      - 91,172
      - r19_release
    * - P03, X17
-     - a619626 (P03, R19's database), 00029a3 with the per-auction gates below the unit gates (X17)
+     - a619626 (P03, R19's database), 9926e7d with the per-auction gates below the unit gates (X17)
      - idle-window power of the always-running tree buffers (P03); clean checkout through the tree stage at ``THREADS=7`` (X17, balancing target 600.6 ps)
      - 
      - 
