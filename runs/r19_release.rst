@@ -198,8 +198,18 @@ X17 is a clean checkout of 9926e7d with the per-auction gates moved below their 
 
 A tree that late costs every hold check and the derated clock paths, so the change was not committed.
 
+X18: lifting the top gates and padding below them
+-------------------------------------------------
+
+X18 is X14's placement with a scratch ``flow/clock_balance.tcl`` on 0cff824: before the target is taken, each clock gate with no gate above it moves its clock input up past the buffers whose subtrees hold only gates, while its enable keeps the setup margin and a balance step and the new net's driver lies within 40 um of the gate, and the buffers left without loads go. Pads for a gate's subtree then go on the gate's output, where they stop with the gate. 26 gates moved, twelve of them onto one net (``delaynet_124_clk``), and the unit gates of the store and the sweep moved by 204 and 100 ps. The loaded nets slowed the gates' registers, and the balance found 593.7 ps::
+
+    clock_balance: gate u_store_gate.u_cell lifted past 8 buffers to clknet_leaf_8_clk, 204.3 ps
+    clock_balance: round 2, 14427 sinks, 557.4 to 687.6 ps, target 593.7 ps, step 27.0 ps
+
+X18 was stopped in the balance. A lift needs new drivers for the gates it moves, not only the nets above them.
+
 Open after these trials
 -----------------------
 
-- Idle power is 16.3% of load power on R19, above the 15% limit: the per-auction gates' clock trunks run while the block idles (0.31 mW, P03). Below the unit gates the gates cost 59.5 ps of tree latency (X17). The next step is in the tree stage: lift each per-auction gate up its trunk and put the balance delay below the gate, where it stops with the gate, so that the trunk buffers that lead only to those gates go.
+- Idle power is 16.3% of load power on R19, above the 15% limit: the per-auction gates' clock trunks run while the block idles (0.31 mW, P03). Below the unit gates the gates cost 59.5 ps of tree latency (X17). The next step is in the tree stage: give each per-auction gate a short trunk of its own from high in the tree, with the balance delay below the gate, where it stops with the gate. Moving the gates onto the nets above them (X15, X18) loaded those nets and made the tree later.
 - Setup and skew came back at sign-off (R19: +35.4 ps at SS, skew 54.1 ps), but the register arrivals are 33 to 37 ps later than R16's, which costs hold buffers.

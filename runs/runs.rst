@@ -246,9 +246,9 @@ Each row is a run that decided something. Timing is at the slow corner (SS, 0.63
      - 0
      - 91,172
      - r19_release
-   * - P03, X17
-     - a619626 (P03, R19's database), 9926e7d with the per-auction gates below the unit gates (X17)
-     - idle-window power of the always-running tree buffers (P03); clean checkout through the tree stage at ``THREADS=7`` (X17, balancing target 600.6 ps)
+   * - P03, X17, X18
+     - a619626 (P03, R19's database), 9926e7d with the per-auction gates below the unit gates (X17), 0cff824 with a gate lift in the tree stage (X18)
+     - idle-window power of the always-running tree buffers (P03); clean checkout through the tree stage at ``THREADS=7`` (X17, balancing target 600.6 ps); X14's placement to the tree stage's balance (X18, target 593.7 ps)
      - 
      - 
      - 
