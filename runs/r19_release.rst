@@ -6,11 +6,11 @@ Release 1.1 keeps the RTL of 8a0a47e (one clock gate per auction for its tail co
 P02: what sets the balancing target
 -----------------------------------
 
-The balancing target is the 99.8th percentile of the register arrivals at SS on the built tree, before balancing. X13 (X11's placement without the leaf sizing) balanced to 541.1 ps, and R16 to 517.1 ps. Probe P02 (``runs/p02_gate_latency.tcl``, run after the tree stage's lines up to its slew buffers, at 7 threads, on each run's own ``5_place.odb``) groups the registers by the nearest clock gate above them::
+The balancing target is the 99.8th percentile of the register arrivals at SS on the built tree, before balancing. X13 (X11's placement without the leaf sizing) balanced to 541.1 ps, and R16 to 517.1 ps. Probe P02 (``runs/p02_gate_latency.tcl``, run after the tree stage's lines up to its slew buffers, at 7 threads, on each run's own ``5_place.odb``) groups the registers by the nearest clock gate above them. Each gate line gives the gate, its register and SRAM clock pins, the latest of them, the gate's own clock input arrival (ps) and the buffers on the latest path. R16's latest pins are the ladder SRAMs' clock pins, which the balance moves up the tree::
 
     R16  probe: 14435 sinks, latest 593.7, target (index 29 from the top) 517.4, median 467.4
-    R16  probe: gate u_ladder_gate.u_cell 12 593.7 258.3 16                  (SRAM clock pins, moved up by the balance)
-    R16  probe: gate _142454_ 52 520.8 428.3 13                               (count, latest, gate clock input, buffers)
+    R16  probe: gate u_ladder_gate.u_cell 12 593.7 258.3 16
+    R16  probe: gate _142454_ 52 520.8 428.3 13
     R16  probe: gate u_free_blocks_gate.u_cell 2402 500.7 158.9 12
     X13  probe: 14435 sinks, latest 603.8, target (index 29 from the top) 541.1, median 462.1
     X13  probe: gate u_tracker.g_auction\[8\].u_gate.u_cell 64 541.9 455.6 16
