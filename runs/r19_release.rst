@@ -116,6 +116,10 @@ R19 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on a clean checkout of 
     pass 1 swapped 106 setup_ps 21.7
     hold_after_ps 6.1
 
+R19's routed layout (``flow/layout_picture.tcl`` on its ``9_final.odb``, reduced to 800 pixels and 64 colours as ``make readme-picture`` does):
+
+.. image:: ../doc/images/r19_route.png
+
 Sign-off failed on ``rebuilt`` alone, which compares ``views/`` (release 1.0's) with the views just built, and the own checks failed on idle power::
 
     SIGNOFF FAIL pia (not signed off): 28 passed; failed: rebuilt; not applicable: frozen, antenna, levels, faults, record
