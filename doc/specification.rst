@@ -322,13 +322,16 @@ The tree builder gives each gated net a separate subtree and balances the subtre
 
 - Buffers for the SRAMs and for far registers hang below a leaf. Each is moved up the tree while its loads are later than the target.
 - Delay buffers of the tree builder whose whole subtree is late are removed, from the top down.
-- Every subtree that is early is padded at its input with ``BUFx4`` cells, from the top down, so that one cell serves all the registers below it. Registers that share a net with a later subtree get a separate buffer.
+- Delay buffers that lead to per-auction gates alone are taken out, from the top down, while each gate below keeps 100 ps of enable setup slack at SS. That slack is read with the registers that launch the enable moved to the target, since they are still early when the buffers are taken out.
+- Every subtree that is early is padded at its input with ``BUFx4`` cells, from the top down, so that one cell serves all the registers below it. Registers that share a net with a later subtree get a separate buffer. A per-auction gate whose delay buffers were taken out is padded at its output instead, so that the pad stops with the gate.
 
-The per-auction gates make the tree later. The tree builder's latency balancer delays each per-auction gate's clock to about the arrival of the registers beside it, so its 64 or 128 registers come the gate and its own two-level subtree later than those registers. Its ``-balance_levels`` option is not the cause: without it the tree stage balanced to the same target (X16). On X13 those gates were clocked at 400 to 456 ps at SS, against 150 to 280 ps for the unit gates, and their registers at up to 541.9 ps, against a median of 462.1 ps for all registers. They set the balancing target 24 ps later than R16's (541.1 against 517.1 ps). Moving the gates up the tree after it was built gained only 4.2 ps (X15). Without a bound on the loads, 15 gate clock pins went onto one net, which slowed, and with a bound of six loads fewer gates could move. It also moved four unit gates up to 62 ps earlier, which their enables pay for. So the flow keeps the builder's placement of the gates, and the later target is the price of the gates (its cost in hold buffers and chain-link delay cells is in the R19 record, section X14).
+The tree builder's latency balancer delays each per-auction gate's clock to about the arrival of the registers beside it, through chains of delay buffers above the gate (on R19, 403 to 462 ps at SS against 150 to 280 ps for the unit gates). Those buffers run while the gate is off, and on R19 they took most of the 0.31 mW that the per-auction gates' clock trunks drew while the block idled (P03). The tree stage therefore takes them out and pads the gates' registers below the gate. On X19, 29 delay buffers came out above the 32 per-auction gates, which are now clocked at 167 to 370 ps, and 208 pad cells went below them. The tracker's gates keep less of the lift, because their enables have 126 to 196 ps of slack at the target against 272 to 472 ps for the free-block manager's. The unit and lane gates are left where the builder put them, because the ingress gate's enable comes from ``rsp_valid``, an input port whose delay the constraints take from the registers' mean clock arrival, which the balance does not yet know.
+
+The per-auction gates also set the balancing target 24 ps later than R16's (541.1 against 517.1 ps), since their 64 or 128 registers come the gate and its own two-level subtree later than the registers beside them. The builder's ``-balance_levels`` option is not the cause (X16). Moving the gates up onto the nets above them gained only 4.2 ps (X15), or made the tree later where many gate clock pins went onto one net (X18), so the target is the price of the gates (its cost in hold buffers and chain-link delay cells is in the R19 record, section X14).
 
 The tree builder uses ``BUFx12`` at every level, and the tree stage keeps that size. Two sizing schemes were tried and neither is in the flow. Sizing every buffer on R16's tree saved 1.8 to 2.1 mW, but the smaller buffers slowed the edge into every cell below, and the latest registers moved out by 110 to 150 ps. Sizing only the leaves, to 50 ps of slew at SS within a latency bound, saved 0.78 mW on R16's tree. Its bound added each trial's arc delay to wire delays read before sizing, and on X11 the balancing target moved 24.7 ps later than without the sizing (X13). The power goal of release 1.1 does not need those 0.78 mW, so the tree's power is reduced by the clock gates alone.
 
-Three rounds correct the error in the estimated buffer delays. The unit and lane gates keep their place directly below the root buffers, and padding above a gate only delays the gated edge, so their enables keep the margin that the gating report shows.
+Three rounds correct the error in the estimated buffer delays. The unit and lane gates keep their place directly below the root buffers, and padding above a gate only delays the gated edge, so their enables keep the margin that the gating report shows. The per-auction gates' enables lose what was taken out above them, within the 100 ps margin.
 
 Hold margins
 ~~~~~~~~~~~~

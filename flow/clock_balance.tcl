@@ -107,9 +107,10 @@ proc core_point {x y} {
 }
 
 # Pad each early subtree at its input, from the top down, counting what is added above it. Registers
-# that share a net with a later subtree get a buffer of their own.
+# that share a net with a later subtree get a buffer of their own. A gate whose delay buffers were taken
+# out is padded at its output instead, and nothing is padded above it.
 proc clock_tree_pad {node target step offset cell} {
-  global clock_children clock_sinks clock_span clock_input clock_padded
+  global clock_children clock_sinks clock_span clock_input clock_padded clock_padded_below clock_gate_lifted
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   if {[llength $clock_sinks($node)] && [llength $clock_children($node)]} {
@@ -135,13 +136,31 @@ proc clock_tree_pad {node target step offset cell} {
   foreach child $clock_children($node) {
     lassign $clock_span($child) earliest latest
     set added 0
-    if {$latest > 0} {
+    # Above gates whose delay buffers were taken out, nothing is padded
+    set gates {}
+    if {![string match ICG* [[[$block findInst $child] getMaster] getName]]} { set gates [clock_gates_only_below $child] }
+    set gates_padded_below [llength $gates]
+    foreach gate $gates {
+      if {![info exists clock_gate_lifted($gate)]} { set gates_padded_below 0 }
+    }
+    if {$latest > 0 && !$gates_padded_below} {
       set count [expr {int(floor(($target - $latest - $offset) / $step + 0.5))}]
       if {$count > 0} {
-        lassign [[$block findInst $child] getLocation] x y
+        set inst [$block findInst $child]
+        lassign [$inst getLocation] x y
+        # A gate whose delay buffers were taken out is padded below, where the pad stops with the gate
+        set below [info exists clock_gate_lifted($child)]
         for {set i 0} {$i < $count} {incr i} {
-          insert_buffer -load_pins [get_pins $clock_input($child)] -buffer_cell $cell \
-            -location [core_point $x $y] \
+          if {$below} {
+            set loads {}
+            foreach iterm [[clock_cell_output $inst] getITerms] {
+              if {[$iterm isInputSignal]} { lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] }
+            }
+            incr clock_padded_below
+          } else {
+            set loads [get_pins $clock_input($child)]
+          }
+          insert_buffer -load_pins $loads -buffer_cell $cell -location [core_point $x $y] \
             -buffer_name clock_balance_$clock_padded -net_name clock_balance_net_$clock_padded
           incr clock_padded
         }
@@ -149,6 +168,96 @@ proc clock_tree_pad {node target step offset cell} {
       }
     }
     clock_tree_pad $child $target $step [expr {$offset + $added}] $cell
+  }
+}
+
+# Setup slack of a clock gate's enable at the slow corner once the registers that launch it are clocked
+# at the balancing target: each of its worst paths loses the time by which its launch is early now.
+# Returns -1e9 if the enable is not timed.
+proc clock_gate_slack {name target} {
+  set slack 1e9
+  foreach pin {ENA SE} {
+    # Paths are read before any arrival, since a timing update frees them
+    set starts {}
+    foreach path [find_timing_paths -to [get_pins $name/$pin] -path_delay max -group_path_count 20 -endpoint_path_count 20] {
+      lappend starts [list [get_property $path slack] [get_full_name [get_cells -of_objects [get_property $path startpoint]]]]
+    }
+    foreach start $starts {
+      lassign $start value register
+      if {![string is double -strict $value]} continue
+      set clock_pin [get_pins -quiet $register/CLK]
+      if {[llength $clock_pin]} {
+        set launch [get_property $clock_pin arrival_max_rise]
+        if {[string is double -strict $launch]} { set value [expr {$value - max(0.0, $target - $launch)}] }
+      }
+      set slack [expr {min($slack, $value)}]
+    }
+  }
+  if {$slack == 1e9} { return -1e9 }
+  return $slack
+}
+
+# Clock gates reached from a node through buffers that lead to clock gates alone, or "" if the node
+# has a register or a buffer with one below it before the first gate
+proc clock_gates_only_below {node} {
+  global clock_children clock_sinks
+  if {[llength $clock_sinks($node)]} { return "" }
+  set gates {}
+  foreach child $clock_children($node) {
+    if {[string match ICG* [[[[ord::get_db_block] findInst $child] getMaster] getName]]} {
+      lappend gates $child
+    } else {
+      set below [clock_gates_only_below $child]
+      if {![llength $below]} { return "" }
+      set gates [concat $gates $below]
+    }
+  }
+  return $gates
+}
+
+# Take out the delay buffers that lead to clock gates alone, from the top down, while every gate below
+# keeps its enable margin after the buffer's delay is taken off its clock
+proc clock_gate_lift {node target} {
+  global clock_children clock_gate_budget clock_lifted clock_gate_lifted
+  foreach child $clock_children($node) {
+    set inst [[ord::get_db_block] findInst $child]
+    if {[string match ICG* [[$inst getMaster] getName]]} continue
+    if {[regexp {^(delaybuf_|clock_balance_)} $child]} {
+      set gates [clock_gates_only_below $child]
+      foreach gate $gates {
+        set listed 0
+        foreach pattern $::env(CLOCK_GATE_LIFT_CELLS) { if {[string match $pattern $gate]} { set listed 1 } }
+        if {!$listed} { set gates {} }
+      }
+      if {[llength $gates]} {
+        set delay [expr {[get_property [get_pins $child/Y] arrival_max_rise] - [get_property [get_pins $child/A] arrival_max_rise]}]
+        set fits 1
+        foreach gate $gates {
+          if {![info exists clock_gate_budget($gate)]} {
+            set clock_gate_budget($gate) [expr {[clock_gate_slack $gate $target] - $::env(CLOCK_GATE_ENABLE_MARGIN_PS)}]
+          }
+          if {$clock_gate_budget($gate) < $delay} { set fits 0 }
+        }
+        if {$fits} {
+          foreach gate $gates {
+            set clock_gate_budget($gate) [expr {$clock_gate_budget($gate) - $delay}]
+            set clock_gate_lifted($gate) 1
+          }
+          set input_net [[$inst findITerm A] getNet]
+          set output_net [clock_cell_output $inst]
+          foreach iterm [$output_net getITerms] {
+            if {[$iterm isInputSignal]} {
+              $iterm disconnect
+              $iterm connect $input_net
+            }
+          }
+          odb::dbInst_destroy $inst
+          odb::dbNet_destroy $output_net
+          incr clock_lifted
+        }
+      }
+    }
+    clock_gate_lift $child $target
   }
 }
 
@@ -176,6 +285,24 @@ estimate_parasitics -placement
 clock_tree_build
 set arrivals [clock_sink_arrivals]
 set target [lindex $arrivals [expr {int(floor([llength $arrivals] * (1.0 - $::env(CLOCK_BALANCE_OUTLIER_SHARE))))}]]
+
+# GATE TRUNKS
+# The tree builder's latency balancer clocks a gate with few registers as late as the registers beside
+# it, by delay buffers above the gate that run while the gate is off (P03: 0.31 mW of R19's idle
+# power). Delay buffers that lead to clock gates alone are taken out while each gate keeps its enable
+# margin, and the rounds below pad such gates' registers below the gate instead.
+set clock_lifted 0
+set clock_padded_below 0
+array unset clock_gate_budget
+array unset clock_gate_lifted
+clock_gate_lift root $target
+estimate_parasitics -placement
+clock_tree_build
+puts [format "clock_balance: %d delay buffers above clock gates removed, from above %d gates" $clock_lifted [array size clock_gate_lifted]]
+foreach gate [lsort [array names clock_gate_lifted]] {
+  puts [format "clock_balance: gate %s clocked at %.1f ps, enable slack at the target %.1f ps" $gate \
+    [get_property [get_pins $gate/CLK] arrival_max_rise] [clock_gate_slack $gate $target]]
+}
 
 # LATE BRANCHES
 # The buffers that the tree stage adds for the SRAMs and for far registers hang below a leaf, so their
@@ -232,6 +359,7 @@ estimate_parasitics -placement
 clock_tree_build
 set arrivals [clock_sink_arrivals]
 set count [llength $arrivals]
+puts [format "clock_balance: %d of the added buffers below clock gates" $clock_padded_below]
 puts [format "clock_balance: %d buffers removed, %d added, sinks %.1f to %.1f ps, 1%% to 99%% %.1f to %.1f ps" \
   $clock_trimmed $clock_padded [lindex $arrivals 0] [lindex $arrivals end] \
   [lindex $arrivals [expr {$count / 100}]] [lindex $arrivals [expr {$count * 99 / 100}]]]

@@ -69,6 +69,12 @@ CLOCK_SLEW_TARGET_PS := 60
 CLOCK_BALANCE_BUFFER := BUFx4_ASAP7_75t_L
 CLOCK_BALANCE_STEP_PS := 20
 CLOCK_BALANCE_OUTLIER_SHARE := 0.002
+# Gates whose delay buffers may be taken out of the tree above them: the per-auction gates, whose
+# enables come from registers a cycle ahead. The unit and lane gates keep their place, because the
+# ingress gate's enable comes from rsp_valid, an input port whose delay the constraints take from the
+# registers' mean clock arrival, which the balance does not yet know.
+CLOCK_GATE_LIFT_CELLS := u_tracker.g_auction*.u_gate.u_cell u_free_blocks.g_tail_auction*.u_gate.u_cell
+CLOCK_GATE_ENABLE_MARGIN_PS := 100
 HOLD_MARGIN_PS := 15
 SCAN_HOLD_MARGIN_PS := 10
 # Paths from input ports, 15 ps and the 13 ps that R15 lost on one between estimate and extraction
