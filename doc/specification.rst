@@ -313,7 +313,7 @@ Logic is below the synthesis count, because timing-driven global placement remov
 Clock gating
 ------------
 
-At least 90% of flops sit behind a clock gate. Each unit and each lane has a gate high in the tree, near the root, whose enable is decoded from registered state a cycle ahead (a response in the insert pipeline, a command or sweep in progress, lane items in flight, a beat held at the output, or the domain's reset), so that it settles long before the gated edge at the slow corner. Synthesis adds leaf gates for registers with enables. It gates only an enable shared by at least four flops, so the tail counts (two-bit fields written by type) and the occupancy bits (one bit a set) would take every edge of their unit clock. The RTL therefore gives each auction a gate for its 32 tail counts (128 flops) and a gate for its occupancy row (64 flops). These gates hang on ``clk`` beside the unit gates, not below them, so that the gated flops keep the depth of the unit-clock flops they replace. Their clock trunks therefore run while the block idles (0.31 mW on R19), and idle power comes to 16.3% of load power, above the idle-power limit of 15%. Below the unit gates they made the tree 59.5 ps later (X17). A gate opens when the unit's enable is high and a response at I1 (``tail_lookup``) is for its auction, or for occupancy also on a clear or the reset. Its enable therefore comes from registers, as an early edge needs, and each flop keeps its own write condition. On R16 those 3,072 flops took 3.1 mW of the 5.05 mW of flop power at the workload, and their leaves most of the free-block manager's 3.2 mW of clock tree. The data registers of each input link sit on a leaf gate enabled by the pin valid and the ready register, so the first transfer after an idle stretch is captured. Only the input valid registers, the phase register, the reset synchroniser and the activity state run ungated.
+At least 90% of flops sit behind a clock gate. Each unit and each lane has a gate high in the tree, near the root, whose enable is decoded from registered state a cycle ahead (a response in the insert pipeline, a command or sweep in progress, lane items in flight, a beat held at the output, or the domain's reset), so that it settles long before the gated edge at the slow corner. Synthesis adds leaf gates for registers with enables. It gates only an enable shared by at least four flops, so the tail counts (two-bit fields written by type) and the occupancy bits (one bit a set) would take every edge of their unit clock. The RTL therefore gives each auction a gate for its 32 tail counts (128 flops) and a gate for its occupancy row (64 flops). These gates hang on ``clk`` beside the unit gates, not below them, so that the gated flops keep the depth of the unit-clock flops they replace. The tree builder clocked them through chains of delay buffers that ran while the block idled (0.31 mW on R19, whose idle power came to 16.3% of load power), so the tree stage moves that delay below the gates (see Clock tree). Below the unit gates they made the tree 59.5 ps later (X17). A gate opens when the unit's enable is high and a response at I1 (``tail_lookup``) is for its auction, or for occupancy also on a clear or the reset. Its enable therefore comes from registers, as an early edge needs, and each flop keeps its own write condition. On R16 those 3,072 flops took 3.1 mW of the 5.05 mW of flop power at the workload, and their leaves most of the free-block manager's 3.2 mW of clock tree. The data registers of each input link sit on a leaf gate enabled by the pin valid and the ready register, so the first transfer after an idle stretch is captured. Only the input valid registers, the phase register, the reset synchroniser and the activity state run ungated.
 
 Clock tree
 ----------

@@ -256,3 +256,13 @@ Each row is a run that decided something. Timing is at the slow corner (SS, 0.63
      - 
      - 
      - r19_release
+   * - X19
+     - 54f715c
+     - X14's placement through the tree stage at ``THREADS=7``: delay buffers above the per-auction gates taken out, pads below the gates; tree-stage idle estimate 13.4% (R19's tree stage 15.7%)
+     - +2.5 at the tree stage (``aclk`` +355.1)
+     - 0
+     - +7.2
+     - 
+     - 
+     - 90,762 after the tree stage
+     - r20_release
