@@ -45,3 +45,83 @@ The tree-stage idle estimate (X19's ``6_cts.odb`` written as a netlist, the work
     FIGURE idle_power_ratio_pct 13.4
 
 The same estimate on R19's tree stage gave 15.7% (load 9.114 mW, idle 1.428 mW), and R19's routed sign-off read 16.3%. Idle power fell by 0.24 mW at the tree stage, and load power by 0.24 mW too, since the pads below the gates run only while their auction is open. The estimate is not the sign-off figure: on R19 extraction added 0.6 points to it. X19 was stopped after the tree stage, and R20 runs the same flow from a clean checkout.
+
+R20: the deciding run of 54f715c
+--------------------------------
+
+R20 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on a clean checkout of 54f715c with an empty ``build/``, from 15:17 to 18:42 (3 h 24 min, with CI and tree-stage trials beside it). The placement and the tree stage came out exactly as X14's and X19's. Global routing had no overflow and ended at +8.6 ps of setup on ``clk`` and +10.0 ps of hold at FF. Detailed routing ended with 0 violations. The routed and extracted database read -41.6 ps of setup at SS (R19: -11.9 ps), and the ECO stage made 1,038 threshold swaps for setup and none for slew::
+
+    setup_before_ps -41.6
+    pass 1 swapped 1026 setup_ps 8.6
+    pass 2 swapped 12 setup_ps 15.0
+    hold_after_ps 4.3
+
+Sign-off failed on ``clocks`` and on ``rebuilt``, which compares ``views/`` (release 1.0's) with the views just built::
+
+    SIGNOFF FAIL pia (not signed off): 27 passed; failed: clocks, rebuilt; not applicable: frozen, antenna, levels, faults, record
+    fail slew/func/TT: 63.669 ps (at most 60), u_ingress.input_data[124]$_DFF_P_/CLK; 1 of 14427 pins over
+
+One register clock pin is over the clock-slew limit at TT. Its net (``clock_balance_net_628067``) is a balance pad, a ``BUFx4`` that the tree stage put at the centre of the five registers that share a leaf net with a later subtree: four of them sit at x = 2.3 um and the fifth, ``u_ingress.input_data[124]``, at (75.7, 70.2) um, 73 um from the pad. The same net gave 56.7 ps on R19, where that flop was an SLVT cell after the ECO and the wire was routed differently. A probe on R20's final database (TT, the run's SPEF) read 65.1 ps on the pin, 60.9 ps with the pad swapped to its SLVT twin, 51.0 ps with a ``BUFx6f`` and 46.9 ps with a ``BUFx12``. A threshold swap alone would leave the pin within a picosecond of the limit, and a larger pad does not fit the routed database without routing again, so the fix is in the tree stage (X20 below).
+
+The other figures against R19:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R19 (a619626)
+     - R20 (54f715c)
+   * - ``power_mw`` at the workload (goal at most 37.0)
+     - 33.94
+     - 33.71
+   * - Standard cells: clock, sequential, combinational, leakage (mW)
+     - 4.99, 2.01, 2.86, 0.25
+     - 4.75, 2.03, 2.85, 0.27
+   * - Idle power of the standard cells (own check, limit 15%)
+     - 16.3% (1.594 of 9.774 mW)
+     - 14.3% (1.367 of 9.538 mW)
+   * - Setup ``func`` SS / TT / FF (ps)
+     - +35.4 / +215.6 / +297.3
+     - +25.2 / +198.6 / +288.6
+   * - Hold FF / SS / TT (ps)
+     - +5.9 / +20.2 / +11.2
+     - +4.3 / +8.8 / +6.6
+   * - Clock skew at SS, port registers from the mean arrival, clock-pin slew at TT (ps)
+     - 54.1, 29.6, 56.7
+     - 59.0, 36.1, 63.7
+   * - Register and SRAM clock arrivals at SS (own clock report, ps)
+     - 492.6 to 559.4
+     - 498.5 to 565.2
+   * - Worst unit gate enable at SS (flow, ps); worst per-auction gate enable
+     - +78.2 (``u_ingress_gate``); +325.8
+     - +62.6 (``u_ingress_gate``); +175.9 (``u_tracker.g_auction[10]``)
+   * - Static IR drop
+     - 2.28% (15.98 mV)
+     - 2.28% (15.99 mV)
+   * - Placed cells, utilisation
+     - 91,172, 57.1%
+     - 91,392, 57.1%
+   * - Hold cells (hold repair, chain-link delay cells)
+     - 4,831 (3,007, 1,824)
+     - 5,010 (3,174, 1,836)
+   * - SLVT share
+     - 10.9%
+     - 11.5%
+
+Coverage (99.7% of lines, 98.8% of branches), mutants (86.7%, 20 of 20 control), the bench on RTL and both netlists, equivalence, the RTL proof (the same 8 of 44,654 points on random cycles), crossings, DRC and LVS, the grid, routing, electrical and IR checks passed. The own checks: scan flush through eight chains of 1,803 to 1,804 flops, the four-state reset on the RTL and the final netlist (0 unknown of 585 samples), SLVT share 11.5%, no shape on the removed layers and the clock report passed; the idle-power check passed with 14.3% of load power (1.367 of 9.538 mW), and 99.9% of flops sit behind a clock gate. ``make views`` passed its model check (every model within 10 ps of the netlist at every corner, the largest gap 8.3 ps on an AXI setup slack at SS), but R20's views were not committed, since the run is not signed off.
+
+The machine's used memory, sampled every 30 s, peaked at 31.0 GB during synthesis, with CI and the workload simulation of X19's idle estimate beside it, and at 38.2 GB during sign-off, with ``make views`` and two timing probes beside it. The largest single process took 22.9 GB.
+
+Idle power now passes: the standard cells idle at 14.3% of their load power, against R19's 16.3%, and the tree-stage estimate's 13.4% for the same tree (X19). Load power fell from 9.774 to 9.538 mW and idle power from 1.594 to 1.367 mW. The clock group at the workload fell from 4.99 to 4.75 mW.
+
+The clock tree of R20 by kind (``make clock-power``, load window), against R19's in the R19 record: 35 fewer tree delay buffers (103 against 138, 0.50 against 0.71 mW) and 85 more balance pads (242 against 157), which now draw 0.12 mW against 0.18 mW, since most of them sit below the per-auction gates and stop with them::
+
+    kind                                cells   loads  span um  int mW   sw mW  tot mW  masters
+    SRAM buffer                             8      12       24   0.037   0.120   0.157  BUFx12:8
+    balance buffer                        242     246      333   0.085   0.030   0.115  BUFx4:242
+    gate                                  921     930     1400   0.248   0.014   0.265  ICGx1:878 ICGx2:43
+    leaf buffer                          2442   14830    20310   0.539   0.531   1.086  BUFx12:2442
+    slew buffer                             5       6        8   0.027   0.001   0.028  BUFx12:5
+    tree delay buffer                     103     125     1112   0.388   0.114   0.502  BUFx12:103
+    upper buffer                         1316    3761    14136   1.322   1.212   2.542  BUFx12:1316
+    total                                5037                    2.645   2.023   4.696

@@ -266,3 +266,13 @@ Each row is a run that decided something. Timing is at the slow corner (SS, 0.63
      - 
      - 90,762 after the tree stage
      - r20_release
+   * - R20
+     - 54f715c
+     - clean checkout, ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``: SIGNOFF FAIL on ``clocks`` (one register clock pin at 63.7 ps at TT, limit 60) and ``rebuilt`` (``views/`` is 1.0's); own checks pass, idle power 14.3%; ``power_mw`` 33.71
+     - +25.2
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 91,392
+     - r20_release
