@@ -323,7 +323,7 @@ The tree builder gives each gated net a separate subtree and balances the subtre
 - Buffers for the SRAMs and for far registers hang below a leaf. Each is moved up the tree while its loads are later than the target.
 - Delay buffers of the tree builder whose whole subtree is late are removed, from the top down.
 - Delay buffers that lead to per-auction gates alone are taken out, from the top down, while each gate below keeps 100 ps of enable setup slack at SS. That slack is read with the registers that launch the enable moved to the target, since they are still early when the buffers are taken out.
-- Every subtree that is early is padded at its input with ``BUFx4`` cells, from the top down, so that one cell serves all the registers below it. Registers that share a net with a later subtree get a separate buffer. A per-auction gate whose delay buffers were taken out is padded at its output instead, so that the pad stops with the gate.
+- Every subtree that is early is padded at its input with ``BUFx4`` cells, from the top down, so that one cell serves all the registers below it. Registers that share a net with a later subtree get a separate buffer, one for each group of them within 20 um of one another: on R20 one pad at the centre of five such registers drove 73 um of wire to the farthest, which had 63.7 ps of clock slew at TT against the limit of 60 ps. A per-auction gate whose delay buffers were taken out is padded at its output instead, so that the pad stops with the gate.
 
 The tree builder's latency balancer delays each per-auction gate's clock to about the arrival of the registers beside it, through chains of delay buffers above the gate (on R19, 403 to 462 ps at SS against 150 to 280 ps for the unit gates). Those buffers run while the gate is off, and on R19 they took most of the 0.31 mW that the per-auction gates' clock trunks drew while the block idled (P03). The tree stage therefore takes them out and pads the gates' registers below the gate. On X19, 29 delay buffers came out above the 32 per-auction gates, which are now clocked at 167 to 370 ps, and 208 pad cells went below them. The tracker's gates keep less of the lift, because their enables have 126 to 196 ps of slack at the target against 272 to 472 ps for the free-block manager's. The unit and lane gates are left where the builder put them, because the ingress gate's enable comes from ``rsp_valid``, an input port whose delay the constraints take from the registers' mean clock arrival, which the balance does not yet know.
 

@@ -114,23 +114,44 @@ proc clock_tree_pad {node target step offset cell} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   if {[llength $clock_sinks($node)] && [llength $clock_children($node)]} {
+    # Registers more than CLOCK_SLEW_GROUP_UM apart get pads of their own: on R20 one pad at the
+    # centre of five registers drove 73 um of wire to the fifth, 63.7 ps of clock slew at TT.
     set latest -1e9
-    set sum_x 0
-    set sum_y 0
+    set groups {}
     foreach pin $clock_sinks($node) {
       set latest [expr {max($latest, [get_property [get_pins $pin] arrival_max_rise])}]
       set box [[$block findInst [file dirname $pin]] getBBox]
-      incr sum_x [$box xMin]
-      incr sum_y [$box yMin]
+      set x [$box xMin]
+      set y [$box yMin]
+      set placed 0
+      for {set i 0} {$i < [llength $groups]} {incr i} {
+        lassign [lindex $groups $i] group_x group_y pins
+        if {abs($group_x - $x) + abs($group_y - $y) < $::env(CLOCK_SLEW_GROUP_UM) * $dbu} {
+          lset groups $i [list $group_x $group_y [concat $pins [list $pin]]]
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} { lappend groups [list $x $y [list $pin]] }
     }
     set count [expr {int(floor(($target - $latest - $offset) / $step + 0.5))}]
-    set location [core_point [expr {$sum_x / [llength $clock_sinks($node)]}] [expr {$sum_y / [llength $clock_sinks($node)]}]]
-    set loads {}
-    foreach pin $clock_sinks($node) { lappend loads [get_pins $pin] }
-    for {set i 0} {$i < $count} {incr i} {
-      insert_buffer -load_pins $loads -buffer_cell $cell -location $location \
-        -buffer_name clock_balance_$clock_padded -net_name clock_balance_net_$clock_padded
-      incr clock_padded
+    foreach group $groups {
+      set pins [lindex $group 2]
+      set sum_x 0
+      set sum_y 0
+      set loads {}
+      foreach pin $pins {
+        set box [[$block findInst [file dirname $pin]] getBBox]
+        incr sum_x [$box xMin]
+        incr sum_y [$box yMin]
+        lappend loads [get_pins $pin]
+      }
+      set location [core_point [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
+      for {set i 0} {$i < $count} {incr i} {
+        insert_buffer -load_pins $loads -buffer_cell $cell -location $location \
+          -buffer_name clock_balance_$clock_padded -net_name clock_balance_net_$clock_padded
+        incr clock_padded
+      }
     }
   }
   foreach child $clock_children($node) {

@@ -122,7 +122,7 @@ dict for {key members} $groups {
 
 # CLOCK SLEW
 # Leaves that reach a few registers far from their driver (the ungated registers and the reset
-# synchroniser) gave up to 94 ps of clock slew at SS. Each group of such registers within 20 um of one
+# synchroniser) gave up to 94 ps of clock slew at SS. Each group of such registers within CLOCK_SLEW_GROUP_UM of one
 # another gets a buffer of its own at its centre. The SDC is read again afterwards, because the timer
 # does not time a buffer added inside the clock network until then.
 estimate_parasitics -placement
@@ -138,7 +138,7 @@ foreach pin $far {
   set placed 0
   for {set i 0} {$i < [llength $groups]} {incr i} {
     lassign [lindex $groups $i] group_net group_x group_y pins
-    if {$group_net eq $net && abs($group_x - $x) + abs($group_y - $y) < 20 * $dbu} {
+    if {$group_net eq $net && abs($group_x - $x) + abs($group_y - $y) < $::env(CLOCK_SLEW_GROUP_UM) * $dbu} {
       lset groups $i [list $net $group_x $group_y [concat $pins [list $pin]]]
       set placed 1
       break

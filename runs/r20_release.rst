@@ -125,3 +125,22 @@ The clock tree of R20 by kind (``make clock-power``, load window), against R19's
     tree delay buffer                     103     125     1112   0.388   0.114   0.502  BUFx12:103
     upper buffer                         1316    3761    14136   1.322   1.212   2.542  BUFx12:1316
     total                                5037                    2.645   2.023   4.696
+
+X20: balance pads by location
+-----------------------------
+
+X20 is X19's checkout and placement (R20's, the same files) with the tree stage of the next commit, through the tree stage at ``THREADS=7``. Registers that share a net with a later subtree now get one pad chain for each group of them within 20 um of one another (``CLOCK_SLEW_GROUP_UM``, the distance that the slew buffers of the tree stage already used), instead of one chain at the centre of all of them. On the net of R20's miss this gives ``u_ingress.input_data[124]`` a pad of its own. The balance added one buffer more than X19 and reached the same arrivals, and the worst register clock-pin slew of the tree stage's estimate at SS fell from 84.7 ps (X19 and R20, on ``u_ingress.input_data[124]``) to 56.7 ps::
+
+    clock_balance: 231 buffers removed, 459 added, sinks 525.5 to 579.1 ps, 1% to 99% 530.2 to 566.9 ps
+    clock_arrival_spread_ps 55.9
+    clock_slew_max_ps 56.7 u_ingress.input_data[72]$_DFF_P_/CLK
+    cts: 1835 delay cells on chain links
+
+Setup (+2.5 ps on ``clk``), hold (+7.2 ps at FF) and the 2,621 hold buffers came out as in X19, with 90,763 cells against 90,762.
+
+Open after R20
+--------------
+
+- Release 1.1 needs a deciding run with X20's tree stage, at ``THREADS=8`` (the thread count of the committed views), and then a release run started at the commit that holds its views.
+- The ingress gate's enable came out at +62.6 ps at SS on R20, against +78.2 ps on R19 and +77.0 ps on R16. The per-auction gates' enables came out at +175.9 ps or more, within what the tree stage allowed for them.
+- The routed database read -41.6 ps of setup before the ECO stage, against -11.9 ps on R19, and the ECO stage needed 1,038 threshold swaps against 106. The SLVT share stays at 11.5%, far below its limit of 28%.

@@ -6,7 +6,7 @@ Inhassoro-PIA (`pia`) is the price-improvement auction engine of an options matc
 
 Release 1.0 of `pia` is commit b0feec7, signed off by the release run R17 (SIGNOFF PASS with `--release`). It can still be built from that commit: check it out into a clean folder and run `make signoff` there. Its figures are in `runs/`, in the R12 to R17 record.
 
-Release 1.1 is to take 12% out of the standard cells' power at the same outline, with every target of 1.0 kept (`[[goal]]` on `power_mw`, at most 37.0 mW). Its RTL and flow changes are on main: a clock gate for each auction's tail counts and one for its occupancy row (8a0a47e), scan chains that each start on a `clk` register, and an ECO stage that gives a faster driver to any pin within 10% of the slew limit. The leaf clock buffer sizing tried for it is out of the flow again, since its latency bound did not hold. R19, the deciding run (a clean checkout of a619626), meets the power goal with 33.94 mW at the workload (standard cells 9.86 mW against R16's 14.67 mW), setup +35.4 ps at SS, hold +5.9 ps at FF and a clock skew of 54.1 ps, and sign-off fails only on `rebuilt`, because `views/` still holds 1.0's views. But the standard cells idle at 16.3% of their load power, above the 15% limit, so R19 is not a release: the per-auction gates hang on `clk` beside the unit gates, and their clock trunks (0.31 mW) run while the block idles. Below the unit gates (trial X17) the gates made the tree 59.5 ps later. The runs, trials and figures are in the R18 and R19 records in `runs/`. Until 1.1 is signed off, the figures below are those of release 1.0, and `views/` holds 1.0's abstract and timing models, so sign-off's `rebuilt` check fails at this commit until `make views` copies the views of a 1.1 run.
+Release 1.1 is to take 12% out of the standard cells' power at the same outline, with every target of 1.0 kept (`[[goal]]` on `power_mw`, at most 37.0 mW). Its RTL and flow changes are on main: a clock gate for each auction's tail counts and one for its occupancy row (8a0a47e), scan chains that each start on a `clk` register, an ECO stage that gives a faster driver to any pin within 10% of the slew limit, and a tree stage that moves the builder's delay above the per-auction gates below them, where it stops with the gate (54f715c). R20, the deciding run (a clean checkout of 54f715c), meets the power goal with 33.71 mW at the workload (standard cells 9.63 mW against R16's 14.67 mW), setup +25.2 ps at SS, hold +4.3 ps at FF and a clock skew of 59.0 ps, and the standard cells idle at 14.3% of their load power (limit 15%; R19 idled at 16.3%). Every own check passes. Sign-off fails on `rebuilt`, because `views/` still holds 1.0's views, and on `clocks`: one register clock pin has 63.7 ps of slew at TT against 60 ps, because a balance pad of the tree stage sits 73 um from one of the five registers it drives. The tree stage now gives registers that far apart pads of their own (trial X20 in the R20 record), and 1.1 needs another deciding run with that change and then a release run. The runs, trials and figures are in the R18, R19 and R20 records in `runs/`. Until 1.1 is signed off, the figures below are those of release 1.0, and `views/` holds 1.0's abstract and timing models, so sign-off's `rebuilt` check fails at this commit until `make views` copies the views of a 1.1 run.
 
 ## RTL freeze and outline
 
@@ -82,7 +82,7 @@ The clock tree stage balances the built tree, and the chains are stitched by clo
 - The power grid is fed at modelled bump positions, and the drop must be analysed again with the chip's bump map.
 - Two mutants survive, neither of which changes a port (F01).
 - R17 began at fec9045 and was moved to the release commit before its sign-off runs, instead of starting there.
-- Release 1.1 is not signed off. Its deciding run R19 fails the idle-power check (16.3% of load power, limit 15%), because the per-auction gates' clock trunks run while the block idles. The fix planned is in the tree stage: give each such gate a short trunk of its own, with the balance delay below the gate; moving the gates onto the nets above them (X15, X18) made the tree later. R19's tree is 33 to 37 ps later than R16's at SS, which the per-auction gates cause (R19 record).
+- Release 1.1 is not signed off. Its deciding run R20 fails sign-off's clock-pin slew at TT on one register (63.7 ps, limit 60), which a balance pad 73 um from it causes (R20 record). Its tree is 33 to 43 ps later than R16's at SS (registers 498.5 to 565.2 ps against 459.6 to 522.0 ps), which the per-auction gates cause (R19 record), and the ingress gate's enable has +62.6 ps of slack at SS against 1.0's +77.0 ps.
 - The check of the final netlist against the RTL proves all but 8 of 44,654 compare points, the bits of the free-block manager's `free_count`, which rest on 20,000 random cycles (R16 and R19 alike).
 - The tail counts of the free-block manager are now written one count at a time, and mutants of a single count survive the locked testbench, which never reaches some counts with some values. At 8a0a47e the mutant check passes with 26 of 30 (86.7%, at least 85% needed) and 20 of 20 control mutants. The two new survivors hold bit 0 of the written professional count at 0, at auction 10, tick 27 and at auction 14, tick 25. The unit bench of the free-block manager fails on each of them (23 failed checks, on a copy of the RTL with the mutant written in), as it does on the survivor of 961b814 (`tail_write` stuck at 1 for one count) at each of the 512 counts.
 
@@ -98,7 +98,7 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the reference model's tests, the unit testbenches, the testbench, coverage and mutants under `signoff`, the flow through global placement and scan stitching with its constraint and floorplan checks, and the early sign-off run on the placed database. With `-j4` the sign-off function run goes alongside the flow. It took 17 to 18 minutes on a clean clone with an empty HOME (17 min 21 s at 946604c, 17 min 48 s at b509274).
 
-`make place` builds the placed database in `build/pia/`. `make signoff` rebuilds everything to GDS, ECO and hand-off views included, and runs the sign-off command and the project's own checks (scan flush, four-state reset, idle power on the workload's VCD, SLVT share, GDS layers, clock report), and then `make clock-power`, which joins the routed tree with sign-off's power by instance and gives the tree's power by kind and depth. On the project's build machine (15 cores, 48 GB), the release run of 1.0 (R17, `THREADS=8`) took 2 h 0 min from a clean checkout to the hand-off views, beside other runs, then 38 min for sign-off and the own checks, 23 min for `signoff run --release` and 4 min for `make handoff`. Its memory was not recorded. R19, the same `make signoff` on release 1.1's design, took 3 h 11 min from a clean checkout to the end of the own checks, beside CI and tree-stage trials. The machine's used memory, sampled every 30 s, peaked at 22.2 GB during R19's global placement with CI beside it, and at 26.4 GB during R18's with a sign-off function run and other simulations beside it, so a run alone needs less. Results repeat exactly at a fixed thread count, and the committed views hold only at `THREADS=8`, the default. `make handoff` writes the views for chip integration (see the integration notes), and `make views` copies the abstract and the timing models into `views/` after a change that moves them. `build/` is best made a link to a folder outside the checkout.
+`make place` builds the placed database in `build/pia/`. `make signoff` rebuilds everything to GDS, ECO and hand-off views included, and runs the sign-off command and the project's own checks (scan flush, four-state reset, idle power on the workload's VCD, SLVT share, GDS layers, clock report), and then `make clock-power`, which joins the routed tree with sign-off's power by instance and gives the tree's power by kind and depth. On the project's build machine (15 cores, 48 GB), the release run of 1.0 (R17, `THREADS=8`) took 2 h 0 min from a clean checkout to the hand-off views, beside other runs, then 38 min for sign-off and the own checks, 23 min for `signoff run --release` and 4 min for `make handoff`. Its memory was not recorded. R19 and R20, the same `make signoff` on release 1.1's design, took 3 h 11 min and 3 h 24 min from a clean checkout to the end of the own checks, beside CI and tree-stage trials. The machine's used memory, sampled every 30 s, peaked at 22.2 GB during R19's global placement with CI beside it, at 31.0 GB during R20's synthesis with CI and a workload simulation beside it, and at 26.4 GB during R18's with a sign-off function run and other simulations beside it, so a run alone needs less. Results repeat exactly at a fixed thread count, and the committed views hold only at `THREADS=8`, the default. `make handoff` writes the views for chip integration (see the integration notes), and `make views` copies the abstract and the timing models into `views/` after a change that moves them. `build/` is best made a link to a folder outside the checkout.
 
 ## Contents
 
