@@ -129,7 +129,7 @@ The clock tree of R20 by kind (``make clock-power``, load window), against R19's
 X20: balance pads by location
 -----------------------------
 
-X20 is X19's checkout and placement (R20's, the same files) with the tree stage of the next commit, through the tree stage at ``THREADS=7``. Registers that share a net with a later subtree now get one pad chain for each group of them within 20 um of one another (``CLOCK_SLEW_GROUP_UM``, the distance that the slew buffers of the tree stage already used), instead of one chain at the centre of all of them. On the net of R20's miss this gives ``u_ingress.input_data[124]`` a pad of its own. The balance added one buffer more than X19 and reached the same arrivals, and the worst register clock-pin slew of the tree stage's estimate at SS fell from 84.7 ps (X19 and R20, on ``u_ingress.input_data[124]``) to 56.7 ps::
+X20 is X19's checkout and placement (R20's, the same files) with the tree stage of 1740f99, through the tree stage at ``THREADS=7``. Registers that share a net with a later subtree now get one pad chain for each group of them within 20 um of one another (``CLOCK_SLEW_GROUP_UM``, the distance that the slew buffers of the tree stage already used), instead of one chain at the centre of all of them. On the net of R20's miss this gives ``u_ingress.input_data[124]`` a pad of its own. The balance added one buffer more than X19 and reached the same arrivals, and the worst register clock-pin slew of the tree stage's estimate at SS fell from 84.7 ps (X19 and R20, on ``u_ingress.input_data[124]``) to 56.7 ps::
 
     clock_balance: 231 buffers removed, 459 added, sinks 525.5 to 579.1 ps, 1% to 99% 530.2 to 566.9 ps
     clock_arrival_spread_ps 55.9

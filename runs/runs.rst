@@ -276,3 +276,13 @@ Each row is a run that decided something. Timing is at the slow corner (SS, 0.63
      - 0
      - 91,392
      - r20_release
+   * - X20
+     - 1740f99
+     - R20's placement through the tree stage at ``THREADS=7``: balance pads by location; worst register clock-pin slew of the estimate at SS 56.7 ps (R20's tree stage 84.7 ps)
+     - +2.5 at the tree stage (``aclk`` +355.0)
+     - 0
+     - +7.2
+     - 
+     - 
+     - 90,763 after the tree stage
+     - r20_release
