@@ -82,7 +82,7 @@ The clock tree stage balances the built tree, and the chains are stitched by clo
 - The power grid is fed at modelled bump positions, and the drop must be analysed again with the chip's bump map.
 - Two mutants survive, neither of which changes a port (F01).
 - R17 began at fec9045 and was moved to the release commit before its sign-off runs, instead of starting there.
-- Release 1.1 is not signed off. Its deciding run R20 fails sign-off's clock-pin slew at TT on one register (63.7 ps, limit 60), which a balance pad 73 um from it causes (R20 record). Its tree is 33 to 43 ps later than R16's at SS (registers 498.5 to 565.2 ps against 459.6 to 522.0 ps), which the per-auction gates cause (R19 record), and the ingress gate's enable has +62.6 ps of slack at SS against 1.0's +77.0 ps.
+- Release 1.1 is not signed off. Its deciding run R20 fails sign-off's clock-pin slew at TT on one register (63.7 ps, limit 60), which a balance pad 73 um from it causes (R20 record). Its tree is 39 to 43 ps later than R16's at SS (registers 498.5 to 565.2 ps against 459.6 to 522.0 ps), which the per-auction gates cause (R19 record), and the ingress gate's enable has +62.6 ps of slack at SS against 1.0's +77.0 ps.
 - The check of the final netlist against the RTL proves all but 8 of 44,654 compare points, the bits of the free-block manager's `free_count`, which rest on 20,000 random cycles (R16 and R19 alike).
 - The tail counts of the free-block manager are now written one count at a time, and mutants of a single count survive the locked testbench, which never reaches some counts with some values. At 8a0a47e the mutant check passes with 26 of 30 (86.7%, at least 85% needed) and 20 of 20 control mutants. The two new survivors hold bit 0 of the written professional count at 0, at auction 10, tick 27 and at auction 14, tick 25. The unit bench of the free-block manager fails on each of them (23 failed checks, on a copy of the RTL with the mutant written in), as it does on the survivor of 961b814 (`tail_write` stuck at 1 for one count) at each of the 512 counts.
 
