@@ -138,9 +138,15 @@ X20 is X19's checkout and placement (R20's, the same files) with the tree stage 
 
 Setup (+2.5 ps on ``clk``), hold (+7.2 ps at FF) and the 2,621 hold buffers came out as in X19, with 90,763 cells against 90,762.
 
+X20 through sign-off at ``THREADS=7``
+------------------------------------
+
+X20's checkout was moved to 1740f99, whose flow files are those it ran, and carried on with ``make signoff THREADS=7`` from its tree stage, as a preview. Global routing had no overflow and ended at +8.9 ps of setup and +10.0 ps of hold at FF. The ECO stage read -30.5 ps before its 1,161 swaps and +11.1 ps after them, with hold at +4.0 ps. It could not swap the drivers of 28 pins at 289 to 313 ps of slew, all of them loads of two placement repair buffers that are SLVT already: ``place4931`` (``BUFx10``, 79 loads) and ``place4919`` (``BUFx6f``, 44 loads), which feed the free-block manager's tail counts. Sign-off's ``clocks`` check passed, and so did ``electrical``, ``slack`` and every other check that had ended at the time of writing. ``rebuilt`` failed as expected, since ``views/`` is 1.0's. The RTL proof and the own checks had not ended, so X20 is not a sign-off result. R21, the deciding run at ``THREADS=8`` restarted at the tree stage from R20's placement, reached the same ECO figures (-30.5 ps before, +11.1 ps after, the same 28 pins).
+
 Open after R20
 --------------
 
-- Release 1.1 needs a deciding run with X20's tree stage, at ``THREADS=8`` (the thread count of the committed views), and then a release run started at the commit that holds its views.
+- Release 1.1 needs a deciding run with X20's tree stage, at ``THREADS=8`` (the thread count of the committed views), and then a release run started at the commit that holds its views. R21 is that deciding run, and it has not ended.
+- Two placement repair nets of 79 and 44 loads reach 289 to 313 ps of slew on the routed database, against the Liberty's 320 ps, and their drivers have no faster twin (X20, R21).
 - The ingress gate's enable came out at +62.6 ps at SS on R20, against +78.2 ps on R19 and +77.0 ps on R16. The per-auction gates' enables came out at +175.9 ps or more, within what the tree stage allowed for them.
 - The routed database read -41.6 ps of setup before the ECO stage, against -11.9 ps on R19, and the ECO stage needed 1,038 threshold swaps against 106. The SLVT share stays at 11.5%, far below its limit of 28%.
