@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``pia`` is a flat hard block in ASAP7 on the seven-layer stack (M1 to M7), placed eight times on the chip, once per matching partition. These notes give the chip team what it needs to place, connect, time, test and power it. The ports, formats and registers are in the Inhassoro-PIA interface document and the design behind them in the Inhassoro-PIA specification. All figures below are of R16 at commit fec9045, whose layout the release run R17 repeated byte for byte. They come from its sign-off run, except those of the timing models, the pins and ``scan_en``, which come from ``make handoff`` on its final database.
+``pia`` is a flat hard block in ASAP7 on the seven-layer stack (M1 to M7), placed eight times on the chip, once per matching partition. These notes give the chip team what it needs to place, connect, time, test and power it. The ports, formats and registers are in the Inhassoro-PIA interface document and the design behind them in the Inhassoro-PIA specification. All figures below are of release 1.1's deciding run R21 at commit d6d75a7, restarted at the clock tree stage from the placement of R20, which had the same synthesis, floorplan, scan and placement inputs. They come from its sign-off run, except those of the timing models, the pins and ``scan_en``, which come from ``make handoff`` on its final database.
 
 Outline and pins
 ----------------
@@ -174,7 +174,7 @@ Full scan runs in eight chains from ``scan_in[i]`` to ``scan_out[i]``, shifted o
 
 The scan flop (``SDFH``) has only an inverted output, and each chain therefore inverts once per flop. A flop holds the bit shifted in inverted once for every flop ahead of it in the chain, and patterns must be written for that. ``scan_chains.txt`` lists the flops of each chain by position, as stitched in the scan-inserted netlist ``4_scan.v``.
 
-``scan_en`` is a constant in both timing modes of the block, low in ``func`` and high in ``shift``, so it has no arc in the timing models and the block's sign-off does not time its switching. ``make handoff`` times its switching on the final database with the ``shift`` constraints and their derates (``scan_enable_timing.txt``), as an input that changes at the ``clk`` edge at the pin and reaches 15,316 pins (the 14,427 scan flops and the 889 clock gates). At SS the latest of them needs ``scan_en`` 264 ps before a ``clk`` edge at the pin (the ``u_sweep`` unit gate, high in the tree), and the flops hold the old value until 313 ps after it. FF needs 173 and 186 ps. The tester must therefore change ``scan_en`` at least 0.3 ns before a ``clk`` edge and no earlier than 0.4 ns after the one before, which the middle of a 10 ns shift period meets. In capture the tester must hold ``s_axi_aclken`` low, because two AXI clock pulses on adjacent core edges would capture 2.352 ns paths in 1.176 ns. The AXI registers therefore get stuck-at test only.
+``scan_en`` is a constant in both timing modes of the block, low in ``func`` and high in ``shift``, so it has no arc in the timing models and the block's sign-off does not time its switching. ``make handoff`` times its switching on the final database with the ``shift`` constraints and their derates (``scan_enable_timing.txt``), as an input that changes at the ``clk`` edge at the pin and reaches 15,348 pins (the 14,427 scan flops and the 921 clock gates). On R21, at SS, the latest of them needs ``scan_en`` 221 ps before a ``clk`` edge at the pin (the ``u_sweep`` unit gate, high in the tree), and the flops hold the old value until 335 ps after it. FF needs 170 and 196 ps. The tester must therefore change ``scan_en`` at least 0.3 ns before a ``clk`` edge and no earlier than 0.4 ns after the one before, which the middle of a 10 ns shift period meets. In capture the tester must hold ``s_axi_aclken`` low, because two AXI clock pulses on adjacent core edges would capture 2.352 ns paths in 1.176 ns. The AXI registers therefore get stuck-at test only.
 
 Power
 -----
@@ -222,20 +222,20 @@ In this model the VDD and VSS bumps of each SRAM share its centre. The chip's bu
 .. list-table::
    :header-rows: 1
 
-   * - Figure (R16, TT, workload)
+   * - Figure (R21, TT, workload)
      - Value
    * - Static IR drop, worst rail
-     - 16.09 mV, 2.30% (the block's share of the limit is 3% per rail)
+     - 16.00 mV, 2.29% (the block's share of the limit is 3% per rail)
    * - Power over the 5,860 ns load window
-     - 38.75 mW
+     - 33.71 mW
    * - of which SRAMs (3 mW each, set in sign-off)
      - 24.08 mW
    * - of which clock, sequential, combinational, leakage
-     - 6.79, 5.05, 2.84, 0.24 mW
+     - 4.75, 2.03, 2.85, 0.27 mW
    * - Standard-cell power, load window
-     - 14.688 mW
+     - 9.541 mW
    * - Standard-cell power, idle window
-     - 1.265 mW (8.6% of load, limit 15%)
+     - 1.368 mW (14.3% of load, limit 15%)
 
 In a hierarchy the static drops of the levels add, so the chip's grid and package take their share of the chip's limit on top of the block's 3%.
 
@@ -253,7 +253,7 @@ The two files differ only in their clock-to-output tables. Every arc is against 
 
 - Clock-to-output tables were timed again on the flat design at every load point of their axis (2.88 to 184.32 fF), with the late arrival in the late model and the early arrival in the early one. The early model is set 1 ps before the block's earliest path, which covers the table interpolation (0.5 ps at most at 5 fF). Late and early differ by 8 to 15 ps at FF and 15 to 32 ps at SS, which a late table alone would have added to every hold slack at the chip.
 - Setup and hold are scalars, from the worst path behind each input. Each input was characterised with the slew that a ``BUFx4_ASAP7_75t_L`` gives on its net. The models count no driver delay, and the chip counts the delay of its driver once, into the pin capacitance.
-- Pin capacitance is the whole capacitance of the block's net on that pin, which the chip's driver sees lumped. This makes the driver delay slightly too long, pessimistic for setup and optimistic for hold by the same amount. Port hold repair now puts a buffer at most inputs, and the most heavily loaded one (``cmd_valid``) carries 4.4 fF, on which the models' hold is 2.6 ps below the netlist's at SS.
+- Pin capacitance is the whole capacitance of the block's net on that pin, which the chip's driver sees lumped. This makes the driver delay slightly too long, pessimistic for setup and optimistic for hold by the same amount. Port hold repair now puts a buffer at most inputs. On R21 the models' input hold is at most 0.8 ps below the netlist's at SS, on ``cmd_valid``.
 - Inputs with no load (83 unused bits of ``cmd_data`` and ``rsp_data``, and 19 AXI address, protection, data and strobe bits that the register map ignores) have no arc.
 - The models carry no derate and no power figures.
 - The SRAMs have a typical view only, and the block's sign-off times them with 10% derates either way. Their share of each path in the models is therefore an estimate at SS and FF.
@@ -263,21 +263,21 @@ Figures of the block at the wrapper loads (5 fF on each output), without derate,
 .. list-table::
    :header-rows: 1
 
-   * - Figure (R16 database, netlist in the wrapper)
+   * - Figure (R21 database, netlist in the wrapper)
      - FF (ps)
      - SS (ps)
    * - Early clock-to-output, over all outputs
-     - 318.1 to 425.8
-     - 540.0 to 714.0
+     - 337.2 to 459.7
+     - 574.1 to 767.0
    * - Late clock-to-output, over all outputs
-     - 329.1 to 440.6
-     - 563.1 to 745.8
+     - 348.6 to 477.8
+     - 598.3 to 801.5
    * - Largest setup before the ``clk`` edge at the pin (``rsp_valid``)
-     - 12.7
-     - 35.4
-   * - Largest hold after the ``clk`` edge at the pin (``cmd_valid``)
-     - 208.9
-     - 346.4
+     - -2.5
+     - 7.5
+   * - Largest hold after the ``clk`` edge at the pin
+     - 217.4 (``fill_ready``)
+     - 350.8 (``rsp_data[125]``)
 
 The hold figures are large because they count the block's clock tree and the 30 ps margin of the port hold repair. The early and late clock-to-output of every output at FF and SS are listed in the model check's report, ``handoff_models.txt``.
 
@@ -297,34 +297,34 @@ Together these come to 8.5 ps, which we round up to 10 ps. On R07's database a m
 .. list-table::
    :header-rows: 1
 
-   * - Model minus netlist, R16 database (ps)
+   * - Model minus netlist, R21 database (ps)
      - FF
      - TT
      - SS
    * - Input setup
-     - 0.0 to +1.3
-     - 0.0 to +1.4
-     - 0.0 to +1.4
+     - 0.0 to +0.3
+     - 0.0 to +0.4
+     - 0.0 to +0.4
    * - Input hold
-     - -1.8 to -0.1
-     - -2.2 to -0.2
-     - -2.6 to -0.3
+     - -0.5 to -0.1
+     - -0.7 to -0.2
+     - -0.8 to -0.3
    * - Late clock-to-output
-     - -0.2 to +0.2
-     - -0.2 to +0.3
-     - -0.1 to +0.5
+     - -0.4 to +0.2
+     - -0.3 to +0.3
+     - -0.3 to +0.5
    * - Early clock-to-output
-     - -1.2 to -0.8
-     - -1.2 to -0.7
-     - -1.1 to -0.5
+     - -1.4 to -0.8
+     - -1.4 to -0.7
+     - -1.3 to -0.5
    * - AXI setup slack
-     - -3.7 to +0.2
-     - -4.9 to +0.1
-     - -7.0 to +0.1
+     - -4.6 to +0.4
+     - -6.1 to +0.4
+     - -8.5 to +0.3
    * - AXI hold slack
-     - -3.3 to -0.9
-     - -4.4 to -0.8
-     - -6.4 to -0.5
+     - -4.3 to -0.9
+     - -5.4 to -0.8
+     - -7.7 to -0.5
 
 The block's SPEF is read into the wrapper through a copy with its nets and instances renamed into ``u_pia``. With ``read_spef -path u_pia``, OpenSTA leaves every net that crosses the instance boundary without parasitics, because the driver or a load of such a net sits in the wrapper, and the clock net alone then loses 13 ps at FF.
 
@@ -333,12 +333,12 @@ AXI ports at the chip
 
 The models time the AXI ports against ``clk``, but inside the block these ports are registered on ``aclk``, which has two ``clk`` periods. The chip sets ``pia_instances`` to the names of its eight instances and then sources ``pia_chip_axi.sdc``. For each instance this sets a multicycle of 2 for setup and 1 for hold, at the capturing end for the AXI inputs and at the launching end for the AXI outputs, so that every AXI path has 2.352 ns for setup and its hold check on the launching edge. OpenSTA warns that the 19 unconnected AXI inputs are not valid endpoints, since they have no arc. The file is for the models only. With the netlist, the constraints of the block define ``aclk``, which already times these paths.
 
-The wrapper tests the file on the chip's side of each AXI port. The chip's AXI clock is a 2.352 ns clock with the edges of ``aclk``, and the block's budget of 940 ps each way is moved from the block's reference register to the ``clk`` pin by that register's clock arrival (448 ps early and 466 ps late at SS). The AXI setup and hold slacks with the models then match those of the netlist on the ``aclk`` budget of the block, within the figures in the table above.
+The wrapper tests the file on the chip's side of each AXI port. The chip's AXI clock is a 2.352 ns clock with the edges of ``aclk``, and the block's budget of 940 ps each way is moved from the block's reference register to the ``clk`` pin by that register's clock arrival (473 ps early and 493 ps late at SS on R21). The AXI setup and hold slacks with the models then match those of the netlist on the ``aclk`` budget of the block, within the figures in the table above.
 
 Chip constraints and derates
 ----------------------------
 
-- The block's registers see ``clk`` 460 to 522 ps after its pin at SS and 272 to 312 ps at FF (R16 clock report). The chip clock tree must balance them with the chip registers, for instance by giving each ``pia`` clock pin that insertion delay in clock tree synthesis. The models already hold the latency, so timing needs nothing more.
+- The block's registers and SRAMs see ``clk`` 499 to 566 ps after its pin at SS and 295 to 341 ps at FF (R21 clock report). The chip clock tree must balance them with the chip registers, for instance by giving each ``pia`` clock pin that insertion delay in clock tree synthesis. The models already hold the latency, so timing needs nothing more.
 - The chip's clock tree must deliver ``clk`` with a slew near the one the models were written with, because they do not scale their arcs with the clock slew.
 - The chip applies derates of 5% early and late to the ``pia`` instances, as the block's sign-off does on all cells and nets, because the models carry none.
 - Hold at the chip is timed with the early models and setup with the late ones, at every corner.
@@ -391,11 +391,13 @@ The kit describes nine metal layers. ``flow/trim_stack.py`` writes run-time copi
 Known limits and open items
 ---------------------------
 
-- Sign-off passes with nothing pending (R16, and the release run R17 on the same layout). Hold closes with +4.8 ps at FF, on a chain link inside the block.
+- On R21 every class of sign-off passed but ``rebuilt``, which compared release 1.0's views with R21's, and the views in ``views/`` are R21's. Hold closes with +4.0 ps at FF, on a chain link inside the block, and setup with +27.4 ps at SS.
 - SRAM timing rests on a typical-only model with 10% derates, so every SRAM path figure at SS and FF is an estimate.
 - The models are of ``func`` only. Their setup and hold do not follow the chip's input slew, and their lumped input capacitance leaves hold slightly optimistic on the heaviest inputs.
 - The chip-level AXI constraints were tested in the wrapper only, against a chip AXI clock without latency.
 - The bumps over each SRAM share its centre in the power model, so the drop must be checked again with the chip's real bump map.
 - ``scan_en`` switching is not in the block's sign-off, only in the report of ``make handoff`` above.
 - DRC ran on 66 of the die's 330 windows. LVS traced metal and vias to every pin, as the kit has no LVS deck and the SRAMs are black boxes.
-- The worst signal slew after routing is 292.7 ps at FF against the Liberty's 320 ps (R16 sign-off), an 8.5% margin, where the flow keeps 10% before routing. Routing lengthened a few high-fanout nets of setup repair beyond what the global-route estimate showed.
+- The worst signal slew after routing is 310.5 ps at FF against the Liberty's 320 ps (R21 sign-off), a 3.0% margin, where the flow keeps 10% before routing. The pins over 290 ps are loads of two placement repair buffers in the free-block manager's tail counts (79 and 44 loads), which are SLVT already, so the ECO stage has no faster twin to give them.
+- The largest gap between a model and the netlist in the wrapper is 8.5 ps (the AXI setup slack of ``s_axi_araddr[3]`` at SS) against the 10 ps tolerance.
+- The clock tree is 40 to 44 ps later at SS than release 1.0's (registers at 499 to 566 ps against 460 to 522 ps), the cost of the per-auction clock gates, and the ingress unit gate's enable has +66.3 ps of slack at SS against 1.0's +77.0 ps.

@@ -286,3 +286,13 @@ Each row is a run that decided something. Timing is at the slow corner (SS, 0.63
      - 
      - 90,763 after the tree stage
      - r20_release
+   * - R21
+     - d6d75a7
+     - R20's placement, ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from the tree stage, over two sessions: SIGNOFF FAIL on ``rebuilt`` alone (``views/`` is 1.0's); own checks pass, idle power 14.3%; ``power_mw`` 33.71; its views committed
+     - +27.4
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 91,413
+     - r21_release
