@@ -82,5 +82,5 @@ Open after R21
 --------------
 
 - Release 1.1 needs a release run started at the commit that holds R21's views.
-- The 28 pins over 289 ps on two placement repair nets of 79 and 44 loads reach 310.5 ps of slew at FF against 320 ps (3.0% margin), and their drivers are SLVT already. Splitting those nets before routing is the fix, and it was not tried.
+- The 28 pins over 289 ps on two placement repair nets of 79 and 44 loads reach 310.5 ps of slew at FF against 320 ps (3.0% margin), and their drivers are SLVT already. Both nets are the last level of a placement repair tree that carries a decode of the response's tick at I1 (from ``u_ingress.i1_tick`` and ``u_ingress.i1_valid``) to the tail-count logic of every auction, mostly ``AO21x1`` loads (54 of 79 and 28 of 44). Splitting those nets, or a copy of the tick register for each group of auctions, is the fix, and neither was tried.
 - Clock skew at SS is 59.8 ps against the target of about 60 ps.
