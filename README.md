@@ -67,7 +67,7 @@ Sign-off figures are from `signoff run signoff/pia.toml` inside `make signoff` o
 | Allocator lanes | 2 to 4, nearest 48,000 cells | 2 (four give 97,259 cells) | R01, R02 |
 | Utilisation after routing | none set | 57.1% | R21, d6d75a7 |
 | Hand-off models against the netlist | within 10 ps | within 8.5 ps at every corner | R21, d6d75a7 |
-| CI (`.ci/run`, clean clone, empty HOME) | about 20 minutes | 18 min 15 s | 1740f99 |
+| CI (`.ci/run`, clean clone, empty HOME) | about 20 minutes | 20 min 0 s, beside the release run's synthesis and placement | 35bfe9a |
 
 Runs are described in `runs/`, whose `signoff.csv` holds R21's figures, which sign-off's `record` check compares. Open items stand in `signoff/pending`, which is empty.
 
@@ -110,7 +110,7 @@ The test command, which CI runs through `.ci/run`:
 
     make -j4 --output-sync=target ci
 
-It runs the reference model's tests, the unit testbenches, the testbench, coverage and mutants under `signoff`, the flow through global placement and scan stitching with its constraint and floorplan checks, and the early sign-off run on the placed database. With `-j4` the sign-off function run goes alongside the flow. It took 17 to 18 minutes on a clean clone with an empty HOME (17 min 21 s at 946604c, 17 min 48 s at b509274).
+It runs the reference model's tests, the unit testbenches, the testbench, coverage and mutants under `signoff`, the flow through global placement and scan stitching with its constraint and floorplan checks, and the early sign-off run on the placed database. With `-j4` the sign-off function run goes alongside the flow. It took 17 to 20 minutes on a clean clone with an empty HOME (17 min 21 s at 946604c, 18 min 15 s at 1740f99, 20 min 0 s at 35bfe9a beside a full run).
 
 `make place` builds the placed database in `build/pia/`. `make signoff` rebuilds everything to GDS, ECO and hand-off views included, and runs the sign-off command and the project's own checks (scan flush, four-state reset, idle power on the workload's VCD, SLVT share, GDS layers, clock report), and then `make clock-power`, which joins the routed tree with sign-off's power by instance and gives the tree's power by kind and depth. On the project's build machine (15 cores, 48 GB), the release run of 1.0 (R17, `THREADS=8`) took 2 h 0 min from a clean checkout to the hand-off views, beside other runs, then 38 min for sign-off and the own checks, 23 min for `signoff run --release` and 4 min for `make handoff`. Its memory was not recorded. R19 and R20, the same `make signoff` on release 1.1's design, took 3 h 11 min and 3 h 24 min from a clean checkout to the end of the own checks, beside CI and tree-stage trials. R21 took 1 h 54 min from the tree stage to the ECO stage and 59 min from the final stage to the end of the own checks. The machine's used memory, sampled every 30 s, peaked at 31.0 GB during R20's synthesis with CI and a workload simulation beside it, and at 42.4 GB during R21's sign-off with nothing beside it, so a run leaves room for little else during `signoff run`. The largest single process took 22.9 GB. Results repeat exactly at a fixed thread count, and the committed views hold only at `THREADS=8`, the default. `make handoff` writes the views for chip integration (see the integration notes), and `make views` copies the abstract and the timing models into `views/` after a change that moves them. `build/` is best made a link to a folder outside the checkout.
 
