@@ -125,8 +125,8 @@ Before design work started, the architecture plan was reviewed with only the req
      - The row gates of the tail counts and the occupancy were enabled by the accepted write, which ends on the accept decision at I1, R16's longest path (+21.6 ps at SS into a tail-count D pin). An ICG's enable is checked about 50 ps ahead of a flop's data, so the gates would miss setup by an estimated 30 to 60 ps at SS.
      - high
      - Each gate opens on a response at I1 for its auction (``tail_lookup``, from two registers) while the unit's enable is high, a superset of the writes, and each flop keeps its own write condition. A side-by-side simulation of the old free-block manager and the row version with that enable over 40,000 random cycles (a scratch bench, not kept) found no mismatch. The auction version of 8a0a47e rests on the testbench and the unit benches. The tracker's enable rests on the testbench and its unit bench, which drives ``set_request`` as a random superset of ``set_valid``.
-     - sign-off ``slack`` at SS: passed on R19 (+35.4 ps; the flow's gate report gives the per-auction enables +325.8 ps or more) and on R20, where the tree stage clocks these gates earlier (+25.2 ps; per-auction enables +175.9 ps or more), and on R21 (+27.4 ps; per-auction enables +175.7 ps or more). Open until a release run signs off the design.
-     - open
+     - sign-off ``slack`` at SS: passed on R19 (+35.4 ps; the flow's gate report gives the per-auction enables +325.8 ps or more) and on R20, where the tree stage clocks these gates earlier (+25.2 ps; per-auction enables +175.9 ps or more), and on R21 (+27.4 ps; per-auction enables +175.7 ps or more). The release run R22 signed off R21's layout with ``--release``.
+     - closed
    * - DR-20
      - The cell report counts the gates of the RTL's rows as logic under the heading of unit clock gates.
      - note

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``pia`` is a flat hard block in ASAP7 on the seven-layer stack (M1 to M7), placed eight times on the chip, once per matching partition. These notes give the chip team what it needs to place, connect, time, test and power it. The ports, formats and registers are in the Inhassoro-PIA interface document and the design behind them in the Inhassoro-PIA specification. All figures below are of release 1.1's deciding run R21 at commit d6d75a7, restarted at the clock tree stage from the placement of R20, which had the same synthesis, floorplan, scan and placement inputs. They come from its sign-off run, except those of the timing models, the pins and ``scan_en``, which come from ``make handoff`` on its final database.
+``pia`` is a flat hard block in ASAP7 on the seven-layer stack (M1 to M7), placed eight times on the chip, once per matching partition. These notes give the chip team what it needs to place, connect, time, test and power it. The ports, formats and registers are in the Inhassoro-PIA interface document and the design behind them in the Inhassoro-PIA specification. All figures below are of release 1.1's deciding run R21 at commit d6d75a7, whose layout the release run R22 at the release commit 35bfe9a repeated byte for byte. They come from its sign-off run, except those of the timing models, the pins and ``scan_en``, which come from ``make handoff`` on its final database.
 
 Outline and pins
 ----------------
@@ -391,7 +391,7 @@ The kit describes nine metal layers. ``flow/trim_stack.py`` writes run-time copi
 Known limits and open items
 ---------------------------
 
-- On R21 every class of sign-off passed but ``rebuilt``, which compared release 1.0's views with R21's, and the views in ``views/`` are R21's. Hold closes with +4.0 ps at FF, on a chain link inside the block, and setup with +27.4 ps at SS.
+- Sign-off passes with nothing pending (R21, and the release run R22 on the same layout, with ``--release``). Hold closes with +4.0 ps at FF, on a chain link inside the block, and setup with +27.4 ps at SS.
 - SRAM timing rests on a typical-only model with 10% derates, so every SRAM path figure at SS and FF is an estimate.
 - The models are of ``func`` only. Their setup and hold do not follow the chip's input slew, and their lumped input capacitance leaves hold slightly optimistic on the heaviest inputs.
 - The chip-level AXI constraints were tested in the wrapper only, against a chip AXI clock without latency.

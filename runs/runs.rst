@@ -296,3 +296,13 @@ Each row is a run that decided something. Timing is at the slow corner (SS, 0.63
      - 0
      - 91,413
      - r21_release
+   * - R22
+     - 35bfe9a
+     - release run: clean clone of the release commit, ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``, ``signoff run --release``, ``make handoff``: SIGNOFF PASS with ``--release`` (30 passed, ``record`` and ``rebuilt`` included), own checks and hand-off pass; layout byte for byte as R21
+     - +27.4
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 91,413
+     - r22_release_run

@@ -4,7 +4,7 @@ Inhassoro-PIA (`pia`) is the price-improvement auction engine of an options matc
 
 ![Routed layout (R21): ladder banks in the west half, store banks in the centre and east, command and response pins west, fill pins east, AXI pins south](doc/images/pia_route.png)
 
-Release 1.1 takes 34% out of the standard cells' power at the workload (9.63 mW against 1.0's 14.67 mW) at the same outline, and keeps every target of release 1.0. Its goal is `power_mw` at most 37.0 mW (`[[goal]]` in `signoff/pia.toml`), which it meets with 33.71 mW. The changes are a clock gate for each auction's tail counts and one for its occupancy row (8a0a47e), scan chains that each start on a `clk` register, an ECO stage that gives a faster driver to any pin within 10% of the slew limit, and a clock tree stage that moves the builder's delay from above the per-auction gates to below them (54f715c) and gives each group of registers within 20 um its own balance pads (1740f99). Its deciding run R21 (d6d75a7) passed every class of sign-off but `rebuilt`, which compared release 1.0's views with its own, and every own check. The views in `views/` are R21's, and release 1.1 is the commit that added them. Its release run, a clean checkout of that commit through `signoff run --release` and `make handoff`, has not ended yet, so release 1.1 is not signed off. The runs, trials and figures of 1.1 are in the R18 to R21 records in `runs/`.
+Release 1.1 takes 34% out of the standard cells' power at the workload (9.63 mW against 1.0's 14.67 mW) at the same outline, and keeps every target of release 1.0. Its goal is `power_mw` at most 37.0 mW (`[[goal]]` in `signoff/pia.toml`), which it meets with 33.71 mW. The changes are a clock gate for each auction's tail counts and one for its occupancy row (8a0a47e), scan chains that each start on a `clk` register, an ECO stage that gives a faster driver to any pin within 10% of the slew limit, and a clock tree stage that moves the builder's delay from above the per-auction gates to below them (54f715c) and gives each group of registers within 20 um its own balance pads (1740f99). Release 1.1 is commit 35bfe9a, signed off by the release run R22: a clean checkout of that commit gave SIGNOFF PASS in `make signoff` and again with `--release` (30 classes passed, `rebuilt` and `record` among them), every own check passed, and `make handoff` passed. R22's layout and netlist are byte for byte those of R21, the deciding run at d6d75a7, whose views and figures the release commit holds. The runs, trials and figures of 1.1 are in the R18 to R22 records in `runs/`.
 
 Release 1.0 of `pia` is commit b0feec7, signed off by the release run R17 (SIGNOFF PASS with `--release`). It can still be built from that commit: check it out into a clean folder with an empty `build/` and run `make signoff` there. Its figures are in the R12 to R17 record in `runs/`.
 
@@ -33,7 +33,7 @@ The RTL was frozen at 69eb6d5 for release 1.0, and the closure runs after the fr
 
 ## Targets and results
 
-Sign-off figures are from `signoff run signoff/pia.toml` inside `make signoff` on R21 (commit d6d75a7), and the own checks ran in the same `make signoff`.
+Sign-off figures are from `signoff run signoff/pia.toml` inside `make signoff` on R21 (commit d6d75a7), whose layout the release run R22 (35bfe9a) repeated byte for byte, and the own checks ran in the same `make signoff`.
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
@@ -88,7 +88,6 @@ The clock tree stage balances the built tree, and the chains are stitched by clo
 
 ## Known limits
 
-- Release 1.1 is not signed off until its release run ends. R21 passed every class but `rebuilt`, which compared 1.0's views with R21's, and was restarted at the tree stage from R20's placement and finished in a second session, so it was not a clean run.
 - The worst signal slew after routing is 310.5 ps at FF against 320 ps (R21 sign-off), a 3.0% margin, where the flow keeps 10% before routing. The 28 pins over 289 ps are loads of two placement repair buffers in the free-block manager's tail counts (79 and 44 loads). Both drivers are SLVT already, so the ECO stage has no faster twin for them, and splitting their nets before routing was not tried. On 1.0 the worst was 292.7 ps (R16).
 - Clock skew at SS is 59.8 ps against the target of about 60 ps, and the tree is 40 to 44 ps later than 1.0's, the cost of the per-auction gates (R19 and R21 records). The ingress gate's enable has +66.3 ps of slack at SS against 1.0's +77.0 ps.
 - Hold closes with +4.0 ps at FF on a chain link, and the port paths keep a 30 ps margin on the estimate that was derived from a single miss (R15).
@@ -112,7 +111,7 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the reference model's tests, the unit testbenches, the testbench, coverage and mutants under `signoff`, the flow through global placement and scan stitching with its constraint and floorplan checks, and the early sign-off run on the placed database. With `-j4` the sign-off function run goes alongside the flow. It took 17 to 20 minutes on a clean clone with an empty HOME (17 min 21 s at 946604c, 18 min 15 s at 1740f99, 20 min 0 s at 35bfe9a beside a full run).
 
-`make place` builds the placed database in `build/pia/`. `make signoff` rebuilds everything to GDS, ECO and hand-off views included, and runs the sign-off command and the project's own checks (scan flush, four-state reset, idle power on the workload's VCD, SLVT share, GDS layers, clock report), and then `make clock-power`, which joins the routed tree with sign-off's power by instance and gives the tree's power by kind and depth. On the project's build machine (15 cores, 48 GB), the release run of 1.0 (R17, `THREADS=8`) took 2 h 0 min from a clean checkout to the hand-off views, beside other runs, then 38 min for sign-off and the own checks, 23 min for `signoff run --release` and 4 min for `make handoff`. Its memory was not recorded. R19 and R20, the same `make signoff` on release 1.1's design, took 3 h 11 min and 3 h 24 min from a clean checkout to the end of the own checks, beside CI and tree-stage trials. R21 took 1 h 54 min from the tree stage to the ECO stage and 59 min from the final stage to the end of the own checks. The machine's used memory, sampled every 30 s, peaked at 31.0 GB during R20's synthesis with CI and a workload simulation beside it, and at 42.4 GB during R21's sign-off with nothing beside it, so a run leaves room for little else during `signoff run`. The largest single process took 22.9 GB. Results repeat exactly at a fixed thread count, and the committed views hold only at `THREADS=8`, the default. `make handoff` writes the views for chip integration (see the integration notes), and `make views` copies the abstract and the timing models into `views/` after a change that moves them. `build/` is best made a link to a folder outside the checkout.
+`make place` builds the placed database in `build/pia/`. `make signoff` rebuilds everything to GDS, ECO and hand-off views included, and runs the sign-off command and the project's own checks (scan flush, four-state reset, idle power on the workload's VCD, SLVT share, GDS layers, clock report), and then `make clock-power`, which joins the routed tree with sign-off's power by instance and gives the tree's power by kind and depth. On the project's build machine (15 cores, 48 GB), the release run of 1.1 (R22, `THREADS=8`) took 3 h 37 min from a clean checkout: 3 h 7 min for `make signoff` (its first 20 minutes beside CI), 25 min for `signoff run --release` and 5 min for `make handoff`. The machine's used memory, sampled every 30 s, peaked at 39.6 GB during the sign-off run inside `make signoff`, and the largest single process took 22.8 GB. The release run of 1.0 (R17, `THREADS=8`) took 2 h 0 min from a clean checkout to the hand-off views, beside other runs, then 38 min for sign-off and the own checks, 23 min for `signoff run --release` and 4 min for `make handoff`. Its memory was not recorded. R19 and R20, the same `make signoff` on release 1.1's design, took 3 h 11 min and 3 h 24 min from a clean checkout to the end of the own checks, beside CI and tree-stage trials. Used memory peaked at 42.4 GB during R21's sign-off with nothing beside it, so a full run leaves room for little else while `signoff run` works. Results repeat exactly at a fixed thread count, and the committed views hold only at `THREADS=8`, the default. `make handoff` writes the views for chip integration (see the integration notes), and `make views` copies the abstract and the timing models into `views/` after a change that moves them. `build/` is best made a link to a folder outside the checkout.
 
 ## Contents
 
