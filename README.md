@@ -2,7 +2,7 @@
 
 Inhassoro-PIA (`pia`) is the price-improvement auction engine of an options matching ASIC. It holds up to 16 open auctions of 32 price ticks, takes auction commands and responses on valid/ready links from the west, keeps each auction's responses in a price ladder of four register-file banks and a response store of four SRAM banks, and on a close sweeps the ladder from the best price outward and sends fill records east, four to a 256-bit beat. Priority customers fill first in time priority, then the initiator takes its guarantee, then professionals share pro rata. Configuration is over AXI4-Lite on a half-rate clock. The block is flat, in ASAP7 on a seven-layer stack (M1 to M7), at 850 MHz.
 
-![Routed layout (R21): ladder banks in the west half, store banks in the centre and east, command and response pins west, fill pins east, AXI pins south](doc/images/pia_route.png)
+![Routed layout (R21): ladder banks in the west half, store banks in the centre and east, command and response pins west, fill pins east, AXI pins south, clock, reset and scan pins north](doc/images/pia_route.png)
 
 Release 1.1 takes 34% out of the standard cells' power at the workload (9.63 mW against 1.0's 14.67 mW) at the same outline, and keeps every target of release 1.0. Its goal is `power_mw` at most 37.0 mW (`[[goal]]` in `signoff/pia.toml`), which it meets with 33.71 mW. The changes are a clock gate for each auction's tail counts and one for its occupancy row (8a0a47e), scan chains that each start on a `clk` register, an ECO stage that gives a faster driver to any pin within 10% of the slew limit, and a clock tree stage that moves the builder's delay from above the per-auction gates to below them (54f715c) and gives each group of registers within 20 um its own balance pads (1740f99). Release 1.1 is commit 35bfe9a, signed off by the release run R22: a clean checkout of that commit gave SIGNOFF PASS in `make signoff` and again with `--release` (30 classes passed, `rebuilt` and `record` among them), every own check passed, and `make handoff` passed. R22's layout and netlist are byte for byte those of R21, the deciding run at d6d75a7, whose views and figures the release commit holds. The runs, trials and figures of 1.1 are in the R18 to R22 records in `runs/`.
 
