@@ -14,8 +14,9 @@ MACROS="sim/macros/fakeram_256x64.v sim/macros/fakeregfile_128x64.v"
 for tool in iverilog vvp yosys python3; do
     command -v "$tool" >/dev/null || { echo "reset_xcheck: FAIL missing tool $tool"; exit 1; }
 done
-[ -s design.json ] || { echo "reset_xcheck: FAIL missing input design.json"; exit 1; }
-RTL=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_JSON=${DESIGN_JSON:-design.json}
+[ -s "$DESIGN_JSON" ] || { echo "reset_xcheck: FAIL missing input $DESIGN_JSON"; exit 1; }
+RTL=$(python3 -c 'import json; print(" ".join(json.load(open("'"$DESIGN_JSON"'"))["files"]))')
 for input in $RTL $MACROS $SCRIPTS/reset_xcheck_tb.sv ${NETLIST:+"$NETLIST"}; do
     [ -s "$input" ] || { echo "reset_xcheck: FAIL missing input $input"; exit 1; }
 done

@@ -17,10 +17,11 @@ SCRIPTS=signoff/scripts
 for tool in verilator python3; do
     command -v "$tool" >/dev/null || { echo "workload_vcd: FAIL missing tool $tool"; exit 1; }
 done
-[ -s design.json ] || { echo "workload_vcd: FAIL missing input design.json"; exit 1; }
-BENCH=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-DATA=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["data"]))')
-PERIOD_NS=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+DESIGN_JSON=${DESIGN_JSON:-design.json}
+[ -s "$DESIGN_JSON" ] || { echo "workload_vcd: FAIL missing input $DESIGN_JSON"; exit 1; }
+BENCH=$(python3 -c 'import json; print(" ".join(json.load(open("'"$DESIGN_JSON"'"))["bench"]["files"]))')
+DATA=$(python3 -c 'import json; print(" ".join(json.load(open("'"$DESIGN_JSON"'"))["bench"]["data"]))')
+PERIOD_NS=$(python3 -c 'import json; print(json.load(open("'"$DESIGN_JSON"'"))["clocks"][0]["period_ns"])')
 MACROS="sim/macros/fakeram_256x64.v sim/macros/fakeregfile_128x64.v"
 for input in "$NETLIST" $BENCH $MACROS $SCRIPTS/kit_models.py $SCRIPTS/workload_vcd_cells.py $SCRIPTS/workload_vcd_dump.sv \
     $SCRIPTS/workload_vcd_icg_tb.sv; do
