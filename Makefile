@@ -399,29 +399,37 @@ eco-splice: $(ECO_RUN)/1_splice.odb
 # PLACE AND ROUTE
 # New cells are placed with every start cell locked. The nets that gained or lost a pin are routed in a
 # session where every other net is held as special wiring, and gets its own wire back afterwards, so no
-# other wire moves. $(1) stage, $(2) input database, $(3) cells to place, $(4) nets that lost a pin,
+# other wire moves. The router's DRC engine then checks the new wires among the others, and a neighbour
+# in a violation is routed again with them in the next attempt. $(1) stage, $(2) input database, $(3) cells to place, $(4) nets that lost a pin,
 # $(5) repairs to make first.
 define eco_place_route
 	IN_ODB=$(2) OUT_ODB=$(ECO_RUN)/$(1)_placed.odb ECO_CELLS='$(3)' TOUCHED_NETS=$(4) $(5) \
 	  $(OPENROAD_ECO) -log $(ECO_LOGS)/$(1)_place.log $(ECO_DIR)/place.tcl > $(ECO_LOGS)/$(1)_place.out 2>&1 || { tail -5 $(ECO_LOGS)/$(1)_place.out; exit 1; }
 	grep "^place:" $(ECO_LOGS)/$(1)_place.log
-	IN_ODB=$(ECO_RUN)/$(1)_placed.odb OUT_ODB=$(ECO_RUN)/$(1)_held.odb HELD_WIRES=$(ECO_RUN)/$(1)_held_wires.txt OPEN_NETS=$(ECO_RUN)/$(1)_open_nets.txt \
-	  $(OPENROAD_PYTHON) $(ECO_DIR)/hold_wires.py > $(ECO_LOGS)/$(1)_hold_wires.log 2>&1 || { cat $(ECO_LOGS)/$(1)_hold_wires.log; exit 1; }
-	grep "^hold_wires:" $(ECO_LOGS)/$(1)_hold_wires.log
 	rm -f $(ECO_RUN)/$(1)_released_nets.txt && touch $(ECO_RUN)/$(1)_released_nets.txt
-	for round in 1 2 3; do \
-	  STAGE=$(1) ROUND=$$round ROUNDS=3 IN_ODB=$(ECO_RUN)/$(1)_held.odb OUT_ODB=$(ECO_RUN)/$(1)_held.odb RELEASED_NETS=$(ECO_RUN)/$(1)_released_nets.txt \
-	    $(OPENROAD_ECO) -log $(ECO_LOGS)/$(1)_route_$$round.log $(ECO_DIR)/route.tcl > $(ECO_LOGS)/$(1)_route_$$round.out 2>&1 || { tail -5 $(ECO_LOGS)/$(1)_route_$$round.out; exit 1; }; \
-	  grep "^route:" $(ECO_LOGS)/$(1)_route_$$round.log; \
-	  if grep -q "^route: clean" $(ECO_LOGS)/$(1)_route_$$round.log; then break; fi; \
+	for attempt in 1 2 3; do \
+	  export STAGE=$(1) RELEASED_NETS=$(ECO_RUN)/$(1)_released_nets.txt OPEN_NETS=$(ECO_RUN)/$(1)_open_nets.txt HELD_WIRES=$(ECO_RUN)/$(1)_held_wires.txt; \
+	  IN_ODB=$(ECO_RUN)/$(1)_placed.odb OUT_ODB=$(ECO_RUN)/$(1)_held.odb \
+	    $(OPENROAD_PYTHON) $(ECO_DIR)/hold_wires.py > $(ECO_LOGS)/$(1)_hold_wires_$$attempt.log 2>&1 || { cat $(ECO_LOGS)/$(1)_hold_wires_$$attempt.log; exit 1; }; \
+	  grep "^hold_wires:" $(ECO_LOGS)/$(1)_hold_wires_$$attempt.log; \
+	  for round in 1 2 3; do \
+	    ROUND=$$round ROUNDS=3 IN_ODB=$(ECO_RUN)/$(1)_held.odb OUT_ODB=$(ECO_RUN)/$(1)_held.odb \
+	      $(OPENROAD_ECO) -log $(ECO_LOGS)/$(1)_route_$$attempt.$$round.log $(ECO_DIR)/route.tcl > $(ECO_LOGS)/$(1)_route_$$attempt.$$round.out 2>&1 || { tail -5 $(ECO_LOGS)/$(1)_route_$$attempt.$$round.out; exit 1; }; \
+	    grep "^route:" $(ECO_LOGS)/$(1)_route_$$attempt.$$round.log; \
+	    if grep -q "^route: clean" $(ECO_LOGS)/$(1)_route_$$attempt.$$round.log; then break; fi; \
+	  done; \
+	  IN_ODB=$(ECO_RUN)/$(1)_held.odb OUT_ODB=$@ \
+	    $(OPENROAD_PYTHON) $(ECO_DIR)/restore_wires.py > $(ECO_LOGS)/$(1)_restore_wires_$$attempt.log 2>&1 || { cat $(ECO_LOGS)/$(1)_restore_wires_$$attempt.log; exit 1; }; \
+	  grep "^restore_wires:" $(ECO_LOGS)/$(1)_restore_wires_$$attempt.log; \
+	  IN_ODB=$@ $(OPENROAD_ECO) -log $(ECO_LOGS)/$(1)_route_check_$$attempt.log $(ECO_DIR)/route_check.tcl \
+	    > $(ECO_LOGS)/$(1)_route_check_$$attempt.out 2>&1 || { tail -5 $(ECO_LOGS)/$(1)_route_check_$$attempt.out; exit 1; }; \
+	  grep "^route_check:" $(ECO_LOGS)/$(1)_route_check_$$attempt.log; \
+	  if grep -q "^route_check: 0 violations" $(ECO_LOGS)/$(1)_route_check_$$attempt.log; then break; fi; \
+	  if [ $$attempt = 3 ]; then echo "route_check: violations left after three attempts"; rm -f $@; exit 1; fi; \
 	done
-	IN_ODB=$(ECO_RUN)/$(1)_held.odb HELD_WIRES=$(ECO_RUN)/$(1)_held_wires.txt OPEN_NETS=$(ECO_RUN)/$(1)_open_nets.txt \
-	  RELEASED_NETS=$(ECO_RUN)/$(1)_released_nets.txt OUT_ODB=$@ \
-	  $(OPENROAD_PYTHON) $(ECO_DIR)/restore_wires.py > $(ECO_LOGS)/$(1)_restore_wires.log 2>&1 || { cat $(ECO_LOGS)/$(1)_restore_wires.log; exit 1; }
-	grep "^restore_wires:" $(ECO_LOGS)/$(1)_restore_wires.log
 	rm -f $(ECO_RUN)/$(1)_held.odb
 endef
-ECO_ROUTE_SCRIPTS := flow/load.tcl $(ECO_DIR)/place.tcl $(ECO_DIR)/hold_wires.py $(ECO_DIR)/route.tcl $(ECO_DIR)/restore_wires.py
+ECO_ROUTE_SCRIPTS := flow/load.tcl $(ECO_DIR)/place.tcl $(ECO_DIR)/hold_wires.py $(ECO_DIR)/route.tcl $(ECO_DIR)/restore_wires.py $(ECO_DIR)/route_check.tcl
 ECO_ROUTE_SETTINGS := $(ROUTE_ITERATIONS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_ROUTING_LAYER) $(ROUTE_LAYER_ADJUSTMENTS)
 
 $(eval $(call content_key,eco_route,$(ECO_RUN)/1_splice.odb $(ECO_ROUTE_SCRIPTS),$(ECO_ROUTE_SETTINGS),$(ECO_KEYS)))

@@ -3,6 +3,32 @@ Integration notes
 
 ``pia`` is a flat hard block in ASAP7 on the seven-layer stack (M1 to M7), placed eight times on the chip, once per matching partition. These notes give the chip team what it needs to place, connect, time, test and power it. The ports, formats and registers are in the Inhassoro-PIA interface document and the design behind them in the Inhassoro-PIA specification. All figures below are of release 1.1's deciding run R21 at commit d6d75a7, whose layout the release run R22 at the release commit 35bfe9a repeated byte for byte. They come from its sign-off run, except those of the timing models, the pins and ``scan_en``, which come from ``make handoff`` on its final database.
 
+Release 1.2
+-----------
+
+Release 1.2 adds one register, ``COUNTER_CONTROL`` at 0x010. A write of bit 0 with ``s_axi_wstrb[0]`` high clears the ten event counters on the AXI edge that performs the write, without a core reset, and answers ``OKAY``. A read returns 0 with ``OKAY``. The interface document gives the ordering against counted events, reads and resets (Counter clear). Nothing else changes at the ports: the pins, their order, the outline, the placement and the clock tree are release 1.1's, which sign-off's ``frozen`` check holds. The block was changed by an ECO of 16 cells on 1.1's routed database.
+
+Release 1.2 is not signed off yet, and no views of it are committed. The figures below come from the trial X22 on the database of release 1.1's release run R22. Where 1.2 differs from them, the later sections give 1.1's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 (R21)
+     - 1.2 trial (X22)
+   * - Setup at SS, hold at FF
+     - +27.4 ps, +4.0 ps
+     - +27.1 ps, +4.0 ps
+   * - Register clock arrivals at SS
+     - 499.2 to 566.3 ps
+     - 499.2 to 566.8 ps
+   * - Power at the workload, IR drop
+     - 33.71 mW, 2.29%
+     - 33.72 mW, 2.29%
+   * - Placed standard cells
+     - 91,413
+     - 91,429
+
 Outline and pins
 ----------------
 
@@ -391,7 +417,8 @@ The kit describes nine metal layers. ``flow/trim_stack.py`` writes run-time copi
 Known limits and open items
 ---------------------------
 
-- Sign-off passes with nothing pending (R21, and the release run R22 on the same layout, with ``--release``). Hold closes with +4.0 ps at FF, on a chain link inside the block, and setup with +27.4 ps at SS.
+- Release 1.2 is a candidate. Its deciding run and its views are still to come, and its figures above are from a trial.
+- Sign-off of release 1.1 passes with nothing pending (R21, and the release run R22 on the same layout, with ``--release``). Hold closes with +4.0 ps at FF, on a chain link inside the block, and setup with +27.4 ps at SS.
 - SRAM timing rests on a typical-only model with 10% derates, so every SRAM path figure at SS and FF is an estimate.
 - The models are of ``func`` only. Their setup and hold do not follow the chip's input slew, and their lumped input capacitance leaves hold slightly optimistic on the heaviest inputs.
 - The chip-level AXI constraints were tested in the wrapper only, against a chip AXI clock without latency.

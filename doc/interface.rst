@@ -266,6 +266,11 @@ The slave accepts a write address and write data independently, in either order,
      - RO
      - 
      - bits 2:0, the number of allocator lanes
+   * - 0x010
+     - ``COUNTER_CONTROL``
+     - WO
+     - 
+     - bit 0, write 1 to clear the ten counters (release 1.2)
    * - 0x040
      - ``RESPONSES_ACCEPTED``
      - RO
@@ -327,9 +332,50 @@ The slave accepts a write address and write data independently, in either order,
      - k
      - t = 0 to 3, k = 0 to 31: bits 15:0, the price offset of tick ``k`` in table ``t``
 
-The counters are 32 bits wide, count on ``clk``, wrap, and are cleared by the core reset only. ``ID``, ``STATUS``, ``CONFIG_INFO`` and the counters are read-only. ``RESPONSES_ACCEPTED`` counts all responses accepted at the port and equals ``RESPONSES_INSERTED`` plus the five reject counters once the pipeline is empty. ``SWEEPS`` counts closes of open auctions, those with no responses included. Register bits outside a field are ignored on write and read as zero, and address bits 1:0 are ignored. A ``GUARANTEE`` write is refused when the value that would result from merging the strobed bytes into the register is above 100.
+The counters are 32 bits wide, count on ``clk``, wrap, and are cleared by the core reset and by a ``COUNTER_CONTROL`` write. ``ID``, ``STATUS``, ``CONFIG_INFO`` and the counters are read-only, and ``COUNTER_CONTROL`` is write-only. ``RESPONSES_ACCEPTED`` counts all responses accepted at the port and equals ``RESPONSES_INSERTED`` plus the five reject counters once the pipeline is empty. ``SWEEPS`` counts closes of open auctions, those with no responses included. Register bits outside a field are ignored on write and read as zero, and address bits 1:0 are ignored. A ``GUARANTEE`` write is refused when the value that would result from merging the strobed bytes into the register is above 100.
 
 The class enable bit is checked only when a start is accepted. A later response is still checked against its class's tick table and maximum size, and its close still uses the class's guarantee enable. A refused start leaves an auction that is already open unchanged.
+
+Counter clear
+-------------
+
+Release 1.2 adds ``COUNTER_CONTROL``, so that software can clear the ten counters (0x040 to 0x064) between trading sessions without a core reset, which would also close every open auction. In release 1.1 the address is unmapped, and a write or read there answers ``SLVERR``.
+
+A write to ``COUNTER_CONTROL`` with bit 0 set and ``s_axi_wstrb[0]`` high clears all ten counters on one ``clk`` edge, exactly once. That edge is the AXI clock edge at which the write is performed, which is also the edge at which ``s_axi_bvalid`` rises for it (the clear edge, C below). The other bits are ignored, and a write with bit 0 clear or with ``s_axi_wstrb[0]`` low changes nothing. Every such write answers ``OKAY``. A read of ``COUNTER_CONTROL`` returns 0 with ``OKAY``. The clear changes nothing else: sequence numbers, ``STATUS``, the configuration, open auctions, the ladder and the pipelines are untouched.
+
+An event counted at C is lost, and the counter reads 0 after C and counts from the edge after C. ``RESPONSES_ACCEPTED`` counts a response at the second ``clk`` edge after its transfer at the port, so a response transferred at C-2 or earlier is cleared, and one transferred at C-1 or later is counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - An event counted at C
+     - Lost. The counter is 0 after C.
+   * - An event counted between the AXI edge at which the write's address or data is taken and C
+     - Cleared with the rest.
+   * - An event counted at C+1
+     - Counted. The counter is 1 after C+1.
+   * - A counter read performed at the AXI edge before C, or at C itself
+     - Returns the value from before the clear, as for any read performed in the same AXI cycle as a write.
+   * - A counter read performed at the first AXI edge after C or later
+     - Returns the count since C, so at most the events counted from C+1 to the edge before the read.
+   * - ``RESPONSES_ACCEPTED`` against ``RESPONSES_INSERTED`` plus the five reject counters, after a clear with responses in the ingress or insert pipeline
+     - Once the pipeline is empty, the sum exceeds ``RESPONSES_ACCEPTED`` by the number of responses transferred at C-2 or earlier whose insert or reject is counted after C. With no response in the pipeline at C, the two are equal once it is empty.
+   * - Two clears back to back, the second while the block is idle
+     - Each clears the counters at its own edge. A clear needs no event to open the counters' clock gate.
+   * - A clear during the core reset
+     - The write is answered ``OKAY``, and the counters stay 0 from the reset. A clear whose edge C falls after the core reset ends clears at C.
+   * - A clear performed at the first AXI edge after the core reset ends
+     - Clears at C. Events are counted from the edge after C.
+   * - A clear written during the AXI reset
+     - Not possible. The write channels are not ready while the AXI reset is in effect.
+   * - A clear performed at the first AXI edge after the AXI reset ends
+     - Clears at C, as any other.
+   * - A clear held in the write registers behind an unaccepted B response when the AXI reset arrives
+     - Dropped without a response by the AXI reset, and clears nothing.
+   * - A clear while a sweep runs or a response is in the insert pipeline
+     - Clears the counters only. The sweep and the inserts go on, and their later events are counted from C+1.
 
 AXI clock phase
 ---------------
@@ -387,6 +433,8 @@ Where requests meet
      - Tick tables and class rules apply to the responses checked after the write, and the guarantee and class rule to the closes swept after it.
    * - AXI write and read of one address in the same AXI cycle
      - The read returns the value from before the write.
+   * - A ``COUNTER_CONTROL`` clear and a counted event
+     - Given under Counter clear.
    * - Write address before write data, or write data before write address
      - Either order is accepted, and the write is performed when both are held.
    * - Core reset during a command, response or fill transfer

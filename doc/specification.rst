@@ -172,6 +172,15 @@ The sizing pass over a pro-rata level is one more read pass of its professional 
 
 Each response in the pro-rata level of the workload is sized to get at least one lot, and therefore sends a record. ``CONFIG_INFO`` gives the lane count to the testbench.
 
+Counter clear
+-------------
+
+Release 1.2 adds ``COUNTER_CONTROL`` (0x010), whose bit 0 clears the ten event counters without a core reset. It was made as an ECO on release 1.1's routed database, so the RTL of 1.1 stays as it is and the change is a patch of the configuration slave (``eco/counter_clear/rtl.patch``).
+
+The clear is ``write_perform`` at word 0x004 with bit 0 and its strobe, gated by ``!axi_reset`` and by ``aclk_edge``. ``aclk_edge`` is ``aclken_q``, the free-running register that enables the AXI clock gate, so it is high in the core cycle that ends at an AXI edge. A write is held for the two core edges of its AXI cycle, and the clear therefore takes only the second, which is also the AXI edge that performs the write and raises ``s_axi_bvalid``. No pulse register is needed, so the scan chains keep their 1,803 and 1,804 flops. ``counter_clear``, the core reset OR the clear, replaces the reset in every counter's next state and in ``counter_enable``, so the counters' clock gate opens for a clear on an idle block. A write to 0x010 answers ``OKAY``, and a read returns 0 with ``OKAY``.
+
+The ECO splices this in at gate level rather than copying logic from a new synthesis. Synthesis had folded the reset of each counter into one or two gates per counter and into the enables of the ten leaf clock gates below the counters' own gate. Those 27 reset inputs take ``counter_clear`` or its inverse, and 16 cells are added for the write decode, the clear, the OR with the reset and the two response bits. Copying the counters' cones instead would have copied their ten incrementers, about 1,100 to 1,900 cells.
+
 Units
 -----
 

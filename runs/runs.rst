@@ -306,3 +306,23 @@ Each row is a run that decided something. Timing is at the slow corner (SS, 0.63
      - 0
      - 91,413
      - r22_release_run
+   * - X21
+     - R22's checkout with the ECO's files (before C1)
+     - counter clear ECO on R22's final database, ``make signoff-one`` with the ECO's settings: 27 classes passed; ``frozen`` (an exception that matched no change), ``routing`` (one corner spacing against a held net's patch), ``rebuilt`` and ``record`` failed
+     - +27.1
+     - 0
+     - +4.0
+     - 0
+     - 1
+     - 91,429
+     - x21_x23_counter_clear_eco
+   * - X22
+     - R22's checkout with the ECO's files (before C1)
+     - X21 with the clear's AND3x4, the neighbours' patches held and the chain list as an input: 28 classes passed, own checks pass; ``routing`` (one corner spacing against a held net's via, which the router did not judge), ``rebuilt`` and ``record`` failed
+     - +27.1
+     - 0
+     - +4.0
+     - 0
+     - 1
+     - 91,429
+     - x21_x23_counter_clear_eco

@@ -26,6 +26,8 @@ WIRE_RECT = 14
 decoder = odb.dbWireDecoder
 
 
+# Nets that an earlier attempt found too close to the new wires are routed again with them
+released = {line.strip() for line in open(os.environ["RELEASED_NETS"]) if line.strip()}
 held_wires = []
 open_nets = []
 patch_count = 0
@@ -33,6 +35,9 @@ for net in block.getNets():
     if net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
         continue
     wire = net.getWire()
+    if wire is not None and net.getName() in released:
+        odb.dbWire_destroy(wire)
+        wire = None
     if wire is None:
         if net.getITermCount() + net.getBTermCount() > 1:
             open_nets.append(net.getName())

@@ -6,7 +6,29 @@ Inhassoro-PIA (`pia`) is the price-improvement auction engine of an options matc
 
 Release 1.1 takes 34% out of the standard cells' power at the workload (9.63 mW against 1.0's 14.67 mW) at the same outline, and keeps every target of release 1.0. Its goal is `power_mw` at most 37.0 mW (`[[goal]]` in `signoff/pia.toml`), which it meets with 33.71 mW. The changes are a clock gate for each auction's tail counts and one for its occupancy row (8a0a47e), scan chains that each start on a `clk` register, an ECO stage that gives a faster driver to any pin within 10% of the slew limit, and a clock tree stage that moves the builder's delay from above the per-auction gates to below them (54f715c) and gives each group of registers within 20 um its own balance pads (1740f99). Release 1.1 is commit 35bfe9a, signed off by the release run R22: a clean checkout of that commit gave SIGNOFF PASS in `make signoff` and again with `--release` (30 classes passed, `rebuilt` and `record` among them), every own check passed, and `make handoff` passed. R22's layout and netlist are byte for byte those of R21, the deciding run at d6d75a7, whose views and figures the release commit holds. The runs, trials and figures of 1.1 are in the R18 to R22 records in `runs/`.
 
-Release 1.0 of `pia` is commit b0feec7, signed off by the release run R17 (SIGNOFF PASS with `--release`). It can still be built from that commit: check it out into a clean folder with an empty `build/` and run `make signoff` there. Its figures are in the R12 to R17 record in `runs/`.
+Release 1.0 of `pia` is commit b0feec7, signed off by the release run R17 (SIGNOFF PASS with `--release`). It can still be built from that commit: check it out into a clean folder with an empty `build/` and run `make signoff` there. Its figures are in the R12 to R17 record in `runs/`. Release 1.1 can be built the same way from 35bfe9a, and the present checkout still builds 1.1's database byte for byte, since the ECO below changes none of its sources or settings.
+
+### Release 1.2: counter clear, by ECO
+
+Release 1.2 adds `COUNTER_CONTROL` (0x010), whose bit 0 clears the ten event counters without a core reset (see the interface document, Counter clear). It is made as a functional ECO on release 1.1's final database, and it is not signed off yet: this checkout is its candidate, and the deciding run, `make signoff` from a clean checkout of it, has not run. The RTL, reference model and testbench changes are patches in `eco/counter_clear/`, which `make` applies to a copy of the sources in `build/counter_clear/src`. The ECO splices the change in at gate level, adds 16 cells and moves none, routes only the 50 nets that gained or lost a pin while every other net is held as special wiring, repairs what the route leaves short, and fills and streams the result with 1.1's own final stage. `signoff/pia_counter_clear.toml` signs it off with the same limits and a `[frozen]` table that keeps 1.1's ports, pins, pin order, outline, placement and clock tree.
+
+![ECO of release 1.2 on the routed layout of release 1.1 (trial X21, whose cells and nets X22 and X23 share): the 16 new cells ringed in red, and white lines from each to the loads of the nets that it drives. Bottom left, the write decode beside the AXI registers and the clear's line to the counters at the centre; bottom centre, the read decode and its line to `s_axi_rresp[1]`](doc/images/counter_clear_eco.png)
+
+The ECO was tried three times on the database of the release run R22 (X21 to X23, `runs/x21_x23_counter_clear_eco.rst`), each in a build folder of its own. X22's sign-off, with its own checks, passed every class but `routing`, `rebuilt` and `record`. `routing` found one corner spacing between a new wire and a neighbour's via, which the router, seeing the neighbour as fixed, had not reported. The route stage now checks the new wires among all the others with the router's DRC engine and routes such a neighbour again with them (X23). `rebuilt` and `record` need 1.2's views and recorded figures, which come from the deciding run. Against release 1.1:
+
+| Figure | 1.1 (R21, repeated by R22) | 1.2 trial (X22) |
+|---|---|---|
+| Cells added, removed, resized, moved | | 16, 0, 0, 0 |
+| Nets rerouted | | 51 |
+| Setup at SS / TT / FF, `func` | +27.4 / +205.5 / +292.2 ps | +27.1 / +207.4 / +292.1 ps |
+| Hold at FF / SS / TT | +4.0 / +4.8 / +5.9 ps | +4.0 / +4.8 / +6.4 ps |
+| Worst signal slew, capacitance at FF | 310.5 ps, 12.18 fF | 310.5 ps, 12.18 fF (the same pins) |
+| Clock skew at SS | 59.8 ps | 60.3 ps |
+| Register clock arrivals at SS (own clock report) | 499.2 to 566.3 ps | 499.2 to 566.8 ps |
+| Power at the workload, IR drop | 33.71 mW, 2.29% | 33.72 mW, 2.29% |
+| Idle power of the standard cells | 14.3% (1.368 of 9.541 mW) | 14.3% (1.369 of 9.542 mW, X21) |
+| Scan flush, four-state reset, SLVT share, GDS layers | pass | pass (11.6% SLVT) |
+| Placed cells | 91,413 | 91,429 |
 
 | Against release 1.0 | 1.0 (R16, fec9045) | 1.1 (R21, d6d75a7) |
 |---|---|---|
@@ -99,6 +121,11 @@ The clock tree stage balances the built tree, and the chains are stitched by clo
 - Four mutants survive the locked testbench. Two change no port (F01). The other two hold bit 0 of the written professional count at 0, at auction 10, tick 27 and at auction 14, tick 25, because the tail counts are now written one count at a time and the locked testbench never reaches some counts with some values. The mutant check passes with 26 of 30 (86.7%, at least 85% needed) and 20 of 20 control mutants. The unit bench of the free-block manager fails on each of the two (23 failed checks, on a copy of the RTL with the mutant written in), as it does on the survivor of 961b814 (`tail_write` stuck at 1 for one count) at each of the 512 counts.
 - R17, the release run of 1.0, began at fec9045 and was moved to the release commit before its sign-off runs, instead of starting there.
 
+- Release 1.2 is a candidate, not signed off. Its deciding run from a clean checkout has not run, and it has no committed views, so `rebuilt` and `record` of `signoff/pia_counter_clear.toml` fail until they are built and recorded. The figures of 1.2 above come from trials on R22's database.
+- The ECO's route holds every other net as special wiring, because the router, run in place on the routed database, took up every net again and stopped on a pin that the ECO had not touched (X21 record). A held net that the router cannot route around, or that the router's DRC engine finds too close to a new wire once every wire is back, is released and routed again with the new nets. X22 released one net, and X23 two.
+- The ECO's skew is 60.3 ps at SS against 1.1's 59.8 ps, although no clock net was touched: a new wire's coupling moved the latest register by 0.5 ps.
+- The testbench gives the exact counting edge of `RESPONSES_ACCEPTED` only. For the other nine counters the interface fixes none, so after a clear with events in flight the patched bench accepts any value between the model's count and that count plus the events still in flight, and checks tighter only in its directed cases.
+
 ## Tools
 
 The project needs the `signoff` command (version 1.6d), which is its sign-off: only SIGNOFF PASS is signed off. It also needs OpenROAD, Yosys with its built-in `read_slang`, Verilator 5, Icarus Verilog, KLayout with its Python module, Python 3 with pytest, GNU make and the ASAP7 platform at `$FLOW_HOME/platforms/asap7`, and ImageMagick's `convert` for the README's picture (`make readme-picture`). No package stands in for a named one, and no own check stands in for one of sign-off's.
@@ -109,9 +136,9 @@ The test command, which CI runs through `.ci/run`:
 
     make -j4 --output-sync=target ci
 
-It runs the reference model's tests, the unit testbenches, the testbench, coverage and mutants under `signoff`, the flow through global placement and scan stitching with its constraint and floorplan checks, and the early sign-off run on the placed database. With `-j4` the sign-off function run goes alongside the flow. It took 17 to 20 minutes on a clean clone with an empty HOME (17 min 21 s at 946604c, 18 min 15 s at 1740f99, 20 min 0 s at 35bfe9a beside a full run).
+It runs the reference model's tests, the unit testbenches, the testbench, coverage and mutants under `signoff`, the flow through global placement and scan stitching with its constraint and floorplan checks, and the early sign-off run on the placed database. It also applies the ECO's patches to a copy of the sources and runs the patched model's tests and `signoff/pia_counter_clear.toml`'s lock, design, bench, coverage and mutant checks on that copy. With `-j4` the sign-off function runs go alongside the flow. It took 17 to 20 minutes on a clean clone with an empty HOME (17 min 21 s at 946604c, 18 min 15 s at 1740f99, 20 min 0 s at 35bfe9a beside a full run).
 
-`make place` builds the placed database in `build/pia/`. `make signoff` rebuilds everything to GDS, ECO and hand-off views included, and runs the sign-off command and the project's own checks (scan flush, four-state reset, idle power on the workload's VCD, SLVT share, GDS layers, clock report), and then `make clock-power`, which joins the routed tree with sign-off's power by instance and gives the tree's power by kind and depth. On the project's build machine (15 cores, 48 GB), the release run of 1.1 (R22, `THREADS=8`) took 3 h 37 min from a clean checkout: 3 h 7 min for `make signoff` (its first 20 minutes beside CI), 25 min for `signoff run --release` and 5 min for `make handoff`. The machine's used memory, sampled every 30 s, peaked at 39.6 GB during the sign-off run inside `make signoff`, and the largest single process took 22.8 GB. The release run of 1.0 (R17, `THREADS=8`) took 2 h 0 min from a clean checkout to the hand-off views, beside other runs, then 38 min for sign-off and the own checks, 23 min for `signoff run --release` and 4 min for `make handoff`. Its memory was not recorded. R19 and R20, the same `make signoff` on release 1.1's design, took 3 h 11 min and 3 h 24 min from a clean checkout to the end of the own checks, beside CI and tree-stage trials. Used memory peaked at 42.4 GB during R21's sign-off with nothing beside it, so a full run leaves room for little else while `signoff run` works. Results repeat exactly at a fixed thread count, and the committed views hold only at `THREADS=8`, the default. `make handoff` writes the views for chip integration (see the integration notes), and `make views` copies the abstract and the timing models into `views/` after a change that moves them. `build/` is best made a link to a folder outside the checkout.
+`make place` builds the placed database in `build/pia/`. `make signoff` rebuilds release 1.1 to GDS, ECO stage and hand-off views included, and runs the sign-off command with `signoff/pia.toml` and the project's own checks (scan flush, four-state reset, idle power on the workload's VCD, SLVT share, GDS layers, clock report), and then `make clock-power`, which joins the routed tree with sign-off's power by instance and gives the tree's power by kind and depth. It then builds release 1.2's ECO on that database (`make counter-clear`, into `build/counter_clear/`) and runs the same sign-off and own checks on it with `signoff/pia_counter_clear.toml`, one after the other, because each sign-off run takes about 40 GB. `make handoff` writes the views of both, and `make eco-views` copies 1.2's into `views/counter_clear/`. On the project's build machine (15 cores, 48 GB), the release run of 1.1 (R22, `THREADS=8`) took 3 h 37 min from a clean checkout: 3 h 7 min for `make signoff` (its first 20 minutes beside CI), 25 min for `signoff run --release` and 5 min for `make handoff`. The machine's used memory, sampled every 30 s, peaked at 39.6 GB during the sign-off run inside `make signoff`, and the largest single process took 22.8 GB. The release run of 1.0 (R17, `THREADS=8`) took 2 h 0 min from a clean checkout to the hand-off views, beside other runs, then 38 min for sign-off and the own checks, 23 min for `signoff run --release` and 4 min for `make handoff`. Its memory was not recorded. R19 and R20, the same `make signoff` on release 1.1's design, took 3 h 11 min and 3 h 24 min from a clean checkout to the end of the own checks, beside CI and tree-stage trials. Used memory peaked at 42.4 GB during R21's sign-off with nothing beside it, so a full run leaves room for little else while `signoff run` works. Results repeat exactly at a fixed thread count, and the committed views hold only at `THREADS=8`, the default. `make handoff` writes the views for chip integration (see the integration notes), and `make views` copies the abstract and the timing models into `views/` after a change that moves them. `build/` is best made a link to a folder outside the checkout.
 
 ## Contents
 
@@ -125,6 +152,7 @@ It runs the reference model's tests, the unit testbenches, the testbench, covera
 | `constraints/` | SDC for `func` and `shift`, and the chip-level AXI constraints for the timing models |
 | `flow/` | synthesis, floorplan, power grid, placement, scan, clock tree, routing, ECO, GDS and hand-off stages, and the stack-trimming script |
 | `signoff/` | sign-off configuration, locked limits, pending items and the project's own checks |
-| `views/` | the release's abstract and timing models, generated by `make views` |
+| `eco/counter_clear/` | release 1.2's ECO: the RTL, model and testbench patches, and the splice, place, route, timing and picture scripts |
+| `views/` | release 1.1's abstract and timing models, generated by `make views` (1.2's go in `views/counter_clear/`) |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table and records |
