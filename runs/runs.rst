@@ -326,3 +326,13 @@ Each row is a run that decided something. Timing is at the slow corner (SS, 0.63
      - 1
      - 91,429
      - x21_x23_counter_clear_eco
+   * - X23
+     - R22's checkout with the ECO's files (7d0f386's scripts)
+     - X22 with the route check: the check released the neighbour of X22's violation, the second attempt was clean; partial sign-off (routing, frozen, slack, electrical, equiv, placement, LVS) passed
+     - +27.1
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 91,429
+     - x21_x23_counter_clear_eco

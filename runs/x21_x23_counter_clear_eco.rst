@@ -103,3 +103,20 @@ X23
 ---
 
 ``route_check.tcl`` now runs ``drt::check_drc`` over the area of the new wires, 5 um beyond their pins, once every held net has its wire back. A violation that involves a routed net releases the other nets in it, and the stage starts again from the placed database with them among the nets to route, up to three attempts. On X22's route it found exactly the violation above and released ``_039037_``.
+
+On X23 the first attempt routed the new nets clean after releasing ``net11067`` again, and the check found the violation of X22 and released ``_039037_``. The second attempt started again from the placed database with both released, routed 52 nets clean in one round, and the check found nothing::
+
+    route_check: 1 violations on routed nets, 1 neighbours released: _039037_
+    hold_wires: 91538 nets held as special with 138657 patches, 52 nets left to route
+    route: clean after round 1
+    restore_wires: 91538 held nets have their own wires again, 2 released nets were routed again
+    route_check: 0 violations on routed nets, 0 neighbours released:
+
+Timing again found setup +10.8 ps, hold +4.0 ps and nothing to repair. A partial sign-off of X23 (``--only routing,frozen,slack,electrical,equiv,placement,lvs``) passed all seven classes: ``routing`` 7 of 7, ``frozen`` with 16 cells added, none removed, resized or moved, and 52 nets rerouted, setup +27.1 / +205.8 / +291.8 ps at SS / TT / FF and hold +4.0 / +7.6 / +6.0 ps at FF / SS / TT. The other classes and the own checks were not run on X23, and rest on X22, whose cells, timing repairs (none) and nets are those of X23 but for the two released neighbours.
+
+Open after the trials
+---------------------
+
+- The timing stage's final gate (setup, hold and slew met) has not been seen to fail on a bad input. Two bad databases were tried, with the driver of the worst slew net (``place4931``, ``BUFx10`` SLVT) swapped to its LVT twin (315.2 ps, still under 320 ps) and to a ``BUFx2``, whose arc the swap lost. The worst hold path has no cell between its flops, and the worst setup path no SLVT cell but one, so no swap of the same footprint makes either fail.
+- The splice's own check did fail once, on its first run: the reset gate of ``counter_enable`` also drove a leaf clock gate of the counters, which led to treating the ten leaf gates as part of the change.
+- Skew at SS is 60.3 ps on X22 against 59.8 ps on 1.1.

@@ -14,7 +14,7 @@ Release 1.2 adds `COUNTER_CONTROL` (0x010), whose bit 0 clears the ten event cou
 
 ![ECO of release 1.2 on the routed layout of release 1.1 (trial X21, whose cells and nets X22 and X23 share): the 16 new cells ringed in red, and white lines from each to the loads of the nets that it drives. Bottom left, the write decode beside the AXI registers and the clear's line to the counters at the centre; bottom centre, the read decode and its line to `s_axi_rresp[1]`](doc/images/counter_clear_eco.png)
 
-The ECO was tried three times on the database of the release run R22 (X21 to X23, `runs/x21_x23_counter_clear_eco.rst`), each in a build folder of its own. X22's sign-off, with its own checks, passed every class but `routing`, `rebuilt` and `record`. `routing` found one corner spacing between a new wire and a neighbour's via, which the router, seeing the neighbour as fixed, had not reported. The route stage now checks the new wires among all the others with the router's DRC engine and routes such a neighbour again with them (X23). `rebuilt` and `record` need 1.2's views and recorded figures, which come from the deciding run. Against release 1.1:
+The ECO was tried three times on the database of the release run R22 (X21 to X23, `runs/x21_x23_counter_clear_eco.rst`), each in a build folder of its own. X22's sign-off, with its own checks, passed every class but `routing`, `rebuilt` and `record`. `routing` found one corner spacing between a new wire and a neighbour's via, which the router, seeing the neighbour as fixed, had not reported. The route stage now checks the new wires among all the others with the router's DRC engine and routes such a neighbour again with them. On X23 that check found the same violation, and the second attempt was clean; `routing`, `frozen`, `slack`, `electrical`, `equiv`, `placement` and `lvs` then passed there (the rest of X23's sign-off was not run). `rebuilt` and `record` need 1.2's views and recorded figures, which come from the deciding run. Against release 1.1:
 
 | Figure | 1.1 (R21, repeated by R22) | 1.2 trial (X22) |
 |---|---|---|
@@ -89,7 +89,7 @@ Sign-off figures are from `signoff run signoff/pia.toml` inside `make signoff` o
 | Allocator lanes | 2 to 4, nearest 48,000 cells | 2 (four give 97,259 cells) | R01, R02 |
 | Utilisation after routing | none set | 57.1% | R21, d6d75a7 |
 | Hand-off models against the netlist | within 10 ps | within 8.5 ps at every corner | R21, d6d75a7 |
-| CI (`.ci/run`, clean clone, empty HOME) | about 20 minutes | 20 min 0 s, beside the release run's synthesis and placement | 35bfe9a |
+| CI (`.ci/run`, clean clone, empty HOME) | about 20 minutes | 20 min 0 s, beside the release run's synthesis and placement; 20 min 31 s with the ECO's function checks | 35bfe9a; 7d0f386 |
 
 Runs are described in `runs/`, whose `signoff.csv` holds R21's figures, which sign-off's `record` check compares. Open items stand in `signoff/pending`, which is empty.
 
@@ -136,7 +136,7 @@ The test command, which CI runs through `.ci/run`:
 
     make -j4 --output-sync=target ci
 
-It runs the reference model's tests, the unit testbenches, the testbench, coverage and mutants under `signoff`, the flow through global placement and scan stitching with its constraint and floorplan checks, and the early sign-off run on the placed database. It also applies the ECO's patches to a copy of the sources and runs the patched model's tests and `signoff/pia_counter_clear.toml`'s lock, design, bench, coverage and mutant checks on that copy. With `-j4` the sign-off function runs go alongside the flow. It took 17 to 20 minutes on a clean clone with an empty HOME (17 min 21 s at 946604c, 18 min 15 s at 1740f99, 20 min 0 s at 35bfe9a beside a full run).
+It runs the reference model's tests, the unit testbenches, the testbench, coverage and mutants under `signoff`, the flow through global placement and scan stitching with its constraint and floorplan checks, and the early sign-off run on the placed database. It also applies the ECO's patches to a copy of the sources and runs the patched model's tests and `signoff/pia_counter_clear.toml`'s lock, design, bench, coverage and mutant checks on that copy. With `-j4` the sign-off function runs go alongside the flow. It took 17 to 21 minutes on a clean clone with an empty HOME (17 min 21 s at 946604c, 18 min 15 s at 1740f99, 20 min 0 s at 35bfe9a beside a full run, and 20 min 31 s at 7d0f386 with the ECO's function checks, beside a partial sign-off of X23).
 
 `make place` builds the placed database in `build/pia/`. `make signoff` rebuilds release 1.1 to GDS, ECO stage and hand-off views included, and runs the sign-off command with `signoff/pia.toml` and the project's own checks (scan flush, four-state reset, idle power on the workload's VCD, SLVT share, GDS layers, clock report), and then `make clock-power`, which joins the routed tree with sign-off's power by instance and gives the tree's power by kind and depth. It then builds release 1.2's ECO on that database (`make counter-clear`, into `build/counter_clear/`) and runs the same sign-off and own checks on it with `signoff/pia_counter_clear.toml`, one after the other, because each sign-off run takes about 40 GB. `make handoff` writes the views of both, and `make eco-views` copies 1.2's into `views/counter_clear/`. On the project's build machine (15 cores, 48 GB), the release run of 1.1 (R22, `THREADS=8`) took 3 h 37 min from a clean checkout: 3 h 7 min for `make signoff` (its first 20 minutes beside CI), 25 min for `signoff run --release` and 5 min for `make handoff`. The machine's used memory, sampled every 30 s, peaked at 39.6 GB during the sign-off run inside `make signoff`, and the largest single process took 22.8 GB. The release run of 1.0 (R17, `THREADS=8`) took 2 h 0 min from a clean checkout to the hand-off views, beside other runs, then 38 min for sign-off and the own checks, 23 min for `signoff run --release` and 4 min for `make handoff`. Its memory was not recorded. R19 and R20, the same `make signoff` on release 1.1's design, took 3 h 11 min and 3 h 24 min from a clean checkout to the end of the own checks, beside CI and tree-stage trials. Used memory peaked at 42.4 GB during R21's sign-off with nothing beside it, so a full run leaves room for little else while `signoff run` works. Results repeat exactly at a fixed thread count, and the committed views hold only at `THREADS=8`, the default. `make handoff` writes the views for chip integration (see the integration notes), and `make views` copies the abstract and the timing models into `views/` after a change that moves them. `build/` is best made a link to a folder outside the checkout.
 
