@@ -336,3 +336,13 @@ Each row is a run that decided something. Timing is at the slow corner (SS, 0.63
      - 0
      - 91,429
      - x21_x23_counter_clear_eco
+   * - R23
+     - cb2a531
+     - deciding run of release 1.2: clean clone, ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` (1.1's rebuild and sign-off, then the ECO and its sign-off); started, not ended when this row was written
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
