@@ -15,6 +15,11 @@ The ECO
 
 The router first ran in place on the routed database, as ``detailed_route`` after an incremental global route. It took up every net of the block again, ran pin access over the existing wires for 10 minutes, and stopped with ``[ERROR DRT-1231] Pin u_config.tick_entry\[21\]\[3\]$_DFF_P_/SE does not have access point`` on a net that the ECO had not touched. Holding the untouched nets as special wiring gave a route of the 50 nets in about 1.5 minutes. On its first run the router's write-back of access points crashed (``odb::dbITerm::setAccessPoint``, signal 11) over those of the start database, so the held copy clears them first.
 
+Bench
+-----
+
+The patched bench keeps the twelve locked runs, as signoff allows no more, and puts the cases of the interface's Counter clear table at the end of ``axi_phase``, ``core_reset``, ``axi_reset``, ``random``, ``rejections`` and ``cases``. The case generator's output for ``case_00`` and ``case_09`` changes with the register, so the model patch carries both, and the copy's bench reads its own case data. All twelve runs pass on the patched RTL in 2.4 s of simulation, and the workload's figures are unchanged. On release 1.1's RTL the six runs that write 0x010 fail (for example ``read of 040: 000000c8 ..., expected 00000000`` in ``axi_phase``), and four faults written into the patched RTL by hand were each caught: the clear left out of ``counter_enable``, no ``aclk_edge``, no ``!axi_reset``, and the clear one edge late. The mutant check's draw put no mutant in the new logic (26 of 30 and 20 of 20 caught, the survivors those of 1.1). Two more draws limited to ``pia`` and ``pia_config``, outside the project's configuration, put five there (three in ``counter_enable``, two in the clear term), and all five were caught. The 50 tests of the patched model pass, and 16 of them fail on 1.1's model.
+
 X21
 ---
 
