@@ -119,6 +119,8 @@ On X23 the first attempt routed the new nets clean after releasing ``net11067`` 
 
 Timing again found setup +10.8 ps, hold +4.0 ps and nothing to repair. A partial sign-off of X23 (``--only routing,frozen,slack,electrical,equiv,placement,lvs``) passed all seven classes: ``routing`` 7 of 7, ``frozen`` with 16 cells added, none removed, resized or moved, and 52 nets rerouted, setup +27.1 / +205.8 / +291.8 ps at SS / TT / FF and hold +4.0 / +7.6 / +6.0 ps at FF / SS / TT. The other classes and the own checks were not run on X23, and rest on X22, whose cells, timing repairs (none) and nets are those of X23 but for the two released neighbours.
 
+The hand-off of X23 (``make handoff-one`` with the ECO's settings) passed: the abstract matches the block and every pin has access, the three timing models are complete and within 10 ps of the netlist in the wrapper at every corner, the pins of the abstract, the DEF and the GDS agree (0 failures), and ``scan_en`` must switch at least 221 ps before a ``clk`` edge and 335 ps after the one before, as on 1.1.
+
 Open after the trials
 ---------------------
 
