@@ -338,11 +338,21 @@ Each row is a run that decided something. Timing is at the slow corner (SS, 0.63
      - x21_x23_counter_clear_eco
    * - R23
      - cb2a531
-     - deciding run of release 1.2: clean clone, ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``. 1.1's part: synthesis, placement, final DEF and netlist byte for byte R22's; SIGNOFF PASS with ``signoff/pia.toml`` (29 passed, ``rebuilt`` included) and every own check passed (idle 14.3%) at 10:55; the ECO's part was in its route stage when this row was written
+     - deciding run of release 1.2: clean clone, ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``. 1.1's part: synthesis, placement, final DEF and netlist byte for byte R22's; SIGNOFF PASS with ``signoff/pia.toml`` (29 passed, ``rebuilt`` included) and every own check passed (idle 14.3%) at 10:55; the ECO's part was in its route stage at a session stop and was not resumed, since the release run R24 repeats it
      - +27.4
      - 0
      - +4.0
      - 0
      - 0
      - 91,413
+     - 
+   * - R24
+     - release commit of 1.2
+     - release run of 1.2: clean clone, ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``, ``signoff run --release`` on ``signoff/pia.toml`` and ``signoff/pia_counter_clear.toml``, ``make handoff``; not ended when this row was written
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
      - 

@@ -10,7 +10,7 @@ Release 1.0 of `pia` is commit b0feec7, signed off by the release run R17 (SIGNO
 
 ### Release 1.2: counter clear, by ECO
 
-Release 1.2 adds `COUNTER_CONTROL` (0x010), whose bit 0 clears the ten event counters without a core reset (see the interface document, Counter clear). It is made as a functional ECO on release 1.1's final database, and it is not signed off yet. Its candidate is cb2a531, and the deciding run R23, `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a clean checkout of that commit with an empty `build/`, started at 07:58 on the build machine and had not ended when this was written. The RTL, reference model and testbench changes are patches in `eco/counter_clear/`, which `make` applies to a copy of the sources in `build/counter_clear/src`. The ECO splices the change in at gate level, adds 16 cells and moves none, routes only the 50 nets that gained or lost a pin while every other net is held as special wiring, repairs what the route leaves short, and fills and streams the result with 1.1's own final stage. `signoff/pia_counter_clear.toml` signs it off with the same limits and a `[frozen]` table that keeps 1.1's ports, pins, pin order, outline, placement and clock tree.
+Release 1.2 adds `COUNTER_CONTROL` (0x010), whose bit 0 clears the ten event counters without a core reset (see the interface document, Counter clear). It is made as a functional ECO on release 1.1's final database, and it is not signed off yet. The deciding run R23, `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a clean checkout of cb2a531 with an empty `build/`, signed off 1.1's part and was stopped in the ECO's route stage. The release run R24 then started from a clean checkout of the release commit, which adds 1.2's views in `views/counter_clear/` (built by the trial X23 from the same database and scripts), and makes both sign-offs, `--release` on both configurations and `make handoff`; it had not ended when this was written. The RTL, reference model and testbench changes are patches in `eco/counter_clear/`, which `make` applies to a copy of the sources in `build/counter_clear/src`. The ECO splices the change in at gate level, adds 16 cells and moves none, routes only the 50 nets that gained or lost a pin while every other net is held as special wiring, repairs what the route leaves short, and fills and streams the result with 1.1's own final stage. `signoff/pia_counter_clear.toml` signs it off with the same limits and a `[frozen]` table that keeps 1.1's ports, pins, pin order, outline, placement and clock tree.
 
 ![ECO of release 1.2 on the routed layout of release 1.1 (trial X21, whose cells and nets X22 and X23 share): the 16 new cells ringed in red, and white lines from each to the loads of the nets that it drives. Bottom left, the write decode beside the AXI registers and the clear's line to the counters at the centre; bottom centre, the read decode and its line to `s_axi_rresp[1]`](doc/images/counter_clear_eco.png)
 
@@ -121,7 +121,7 @@ The clock tree stage balances the built tree, and the chains are stitched by clo
 - Four mutants survive the locked testbench. Two change no port (F01). The other two hold bit 0 of the written professional count at 0, at auction 10, tick 27 and at auction 14, tick 25, because the tail counts are now written one count at a time and the locked testbench never reaches some counts with some values. The mutant check passes with 26 of 30 (86.7%, at least 85% needed) and 20 of 20 control mutants. The unit bench of the free-block manager fails on each of the two (23 failed checks, on a copy of the RTL with the mutant written in), as it does on the survivor of 961b814 (`tail_write` stuck at 1 for one count) at each of the 512 counts.
 - R17, the release run of 1.0, began at fec9045 and was moved to the release commit before its sign-off runs, instead of starting there.
 
-- Release 1.2 is a candidate, not signed off. Its deciding run R23 had not ended when this was written, and it has no committed views, so `rebuilt` and `record` of `signoff/pia_counter_clear.toml` fail until they are built and recorded. The figures of 1.2 above come from trials on R22's database.
+- Release 1.2 is not signed off yet. Its release run R24 had not ended when this was written, and `runs/signoff.csv` has no figures of `signoff/pia_counter_clear.toml` yet, so its `record` check is only written, not compared, until R24's figures are committed. The figures of 1.2 above come from trials on R22's database.
 - The ECO's route holds every other net as special wiring, because the router, run in place on the routed database, took up every net again and stopped on a pin that the ECO had not touched (X21 record). A held net that the router cannot route around, or that the router's DRC engine finds too close to a new wire once every wire is back, is released and routed again with the new nets. X22 released one net, and X23 two.
 - The ECO's skew is 60.3 ps at SS against 1.1's 59.8 ps, although no clock net was touched: a new wire's coupling moved the latest register by 0.5 ps.
 - The testbench gives the exact counting edge of `RESPONSES_ACCEPTED` only. For the other nine counters the interface fixes none, so after a clear with events in flight the patched bench accepts any value between the model's count and that count plus the events still in flight, and checks tighter only in its directed cases.
