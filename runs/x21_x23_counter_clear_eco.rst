@@ -124,6 +124,37 @@ The hand-off of X23 (``make handoff-one`` with the ECO's settings) passed: the a
 Open after the trials
 ---------------------
 
-- The timing stage's final gate (setup, hold and slew met) has not been seen to fail on a bad input. Two bad databases were tried, with the driver of the worst slew net (``place4931``, ``BUFx10`` SLVT) swapped to its LVT twin (315.2 ps, still under 320 ps) and to a ``BUFx2``, whose arc the swap lost. The worst hold path has no cell between its flops, and the worst setup path no SLVT cell but one, so no swap of the same footprint makes either fail.
+- The timing stage's final gate (setup, hold and slew met) was first tried on two bad databases, with the driver of the worst slew net (``place4931``, ``BUFx10`` SLVT) swapped to its LVT twin (315.2 ps, still under 320 ps) and to a ``BUFx2``, whose arc the swap lost. Neither failed it. It was then run as the repair stage runs it (``STAGE`` set, ``REQUIRE_MET=1``, 4 threads) on X23's repaired database against three bad constraints, and failed on each:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Input
+       - Setup (ps)
+       - Hold (ps)
+       - Pins over the slew limit
+       - Gate
+     * - ``constraints/pia_func.sdc``, limit 320 ps
+       - +10.8
+       - +4.0
+       - 0 (worst 312.7 ps)
+       - passed
+     * - hold uncertainty 20 ps instead of 8
+       - +10.8
+       - -8.0
+       - 0
+       - failed
+     * - setup uncertainty 75 ps instead of 35
+       - -29.2
+       - +4.0
+       - 0
+       - failed
+     * - slew limit 300 ps instead of 320
+       - +10.8
+       - +4.0
+       - 18
+       - failed
+
+  Each failure ended the stage with ``timing: probe leaves setup at ... ps, hold at ... ps and ... pins over the slew limit``. The stage times with ``scan_en`` free, as the flow's own repairs do, and its figures on the good input are those that the repair stage found on X21 to X23.
 - The splice's own check did fail once, on its first run: the reset gate of ``counter_enable`` also drove a leaf clock gate of the counters, which led to treating the ten leaf gates as part of the change.
 - Skew at SS is 60.3 ps on X22 against 59.8 ps on 1.1.
