@@ -137,29 +137,29 @@ Before design work started, the architecture plan was reviewed with only the req
      - An idle block with ``RESPONSES_ACCEPTED`` at 1,000 and no event pending passes no edge through the counters' clock gate. Software writes 1 to 0x010, but an ECO that changed only the counters' D cones leaves ``counter_enable`` without the clear, and a read of 0x040 still returns 1,000.
      - high
      - The ECO gives the clear to every reset input of the counters' cones and clock gate enables: ``counter_enable`` and the ten leaf gates that synthesis put below it, 27 pins in all. Each of those gates feeds the counters alone, which the splice checks before it rewires.
-     - bench ``axi_phase`` on the patched RTL and on the ECO's netlist (a clear after 3,000 idle edges), sign-off ``equiv`` on the ECO's netlist: passed on the trials X21 and X22
-     - open until the deciding run
+     - bench ``axi_phase`` on the patched RTL and on the ECO's netlist (a clear after 3,000 idle edges), sign-off ``equiv`` on the ECO's netlist: passed on the trials X21 and X22 and on the release run R24
+     - closed
    * - DR-22
      - A pulse register on the counters' gated clock keeps its state while the gate is closed, so a second clear on an idle block is lost. On ``aclk`` it updates only every second core edge, so the clear covers two edges and wipes an event counted between them.
      - medium
      - The clear needs no register. It is the performed write qualified by ``aclk_edge`` (``aclken_q``, the free-running register that enables the AXI clock gate), so it is high in exactly the core cycle that ends at the AXI edge performing the write. The scan chains are unchanged.
-     - bench ``axi_phase`` (back-to-back clears, the second on an idle block, and 45 passes moving the clear across events), scan flush on the ECO's netlist: passed on X22
-     - open until the deciding run
+     - bench ``axi_phase`` (back-to-back clears, the second on an idle block, and 45 passes moving the clear across events), scan flush on the ECO's netlist: passed on X22 and R24
+     - closed
    * - DR-23
      - A ``COUNTER_CONTROL`` write held behind an unaccepted B response is dropped by the AXI reset, yet ``write_perform`` is high in that cycle and the counters are cleared.
      - medium
      - The clear term includes ``!axi_reset``, and the interface states that a write dropped by the AXI reset clears nothing.
-     - bench ``axi_reset`` (a clear held in the write registers when the AXI reset arrives, with ``bready`` low and with ``bready`` rising with the reset): passed on the patched RTL and on X21's and X22's netlists
-     - open until the deciding run
+     - bench ``axi_reset`` (a clear held in the write registers when the AXI reset arrives, with ``bready`` low and with ``bready`` rising with the reset): passed on the patched RTL and on X21's and X22's netlists, and on R24's patched RTL and ECO netlist
+     - closed
    * - DR-24
      - Copying the fan-in cones of the 320 counter flops copies all ten 32-bit incrementers, about 1,100 to 1,900 cells, against the budget of 1,500.
      - medium
      - The ECO splices at gate level. One net, the core reset OR the clear, takes over the counters' reset inputs, and its inverse the inverted ones. No cone is copied, and 16 cells are added.
-     - sign-off ``frozen`` (``cells_added`` 16, ``cells_removed`` 0 on X22)
-     - open until the deciding run
+     - sign-off ``frozen`` and ``goals`` (``cells_added`` 16, ``cells_removed`` 0 on X22 and R24)
+     - closed
    * - DR-25
      - The incremental route moves a neighbour or a clock trunk, and a hold path such as the chain head from ``scan_in[5]`` goes from +4.8 ps to -0.2 ps. Repairing only the new nets leaves it failing.
      - medium
      - The ECO routes only the nets that gained or lost a pin, with every other net held as special wiring, so no other wire moves. Every endpoint below the margins after that route gets a delay cell or threshold swaps, whichever net it is on.
-     - sign-off ``slack``, ``electrical`` and ``routing``, and the clock report, on the ECO's database: ``slack`` and ``electrical`` passed on X22 with nothing to repair, ``routing`` failed there on a neighbour that the router held (fixed for X23)
-     - open until the deciding run
+     - sign-off ``slack``, ``electrical`` and ``routing``, and the clock report, on the ECO's database: ``slack`` and ``electrical`` passed on X22 with nothing to repair, ``routing`` failed there on a neighbour that the router held (fixed for X23); all passed on R24, with nothing to repair
+     - closed

@@ -8,20 +8,20 @@ Release 1.2
 
 Release 1.2 adds one register, ``COUNTER_CONTROL`` at 0x010. A write of bit 0 with ``s_axi_wstrb[0]`` high clears the ten event counters on the AXI edge that performs the write, without a core reset, and answers ``OKAY``. A read returns 0 with ``OKAY``. The interface document gives the ordering against counted events, reads and resets (Counter clear). Nothing else changes at the ports: the pins, their order, the outline, the placement and the clock tree are release 1.1's, which sign-off's ``frozen`` check holds. The block was changed by an ECO of 16 cells on 1.1's routed database.
 
-Release 1.2 is not signed off yet, and no views of it are committed. The figures below come from the trial X22 on the database of release 1.1's release run R22. Where 1.2 differs from them, the later sections give 1.1's.
+Release 1.2 is signed off by its release run R24, and its abstract and timing models are in ``views/counter_clear/``. The abstract equals 1.1's. In the timing models, the clock-to-output arcs of ``s_axi_rvalid``, ``s_axi_bvalid``, ``scan_out[7]`` and ``scan_out[4]`` are up to 20.3 ps later at SS than 1.1's (13.1 ps at TT, 9.8 ps at FF). Every other arc moves by 2.9 ps or less. Which of the new cells' wires moved these four outputs was not traced. The figures below are from R24's two sign-off runs. Where 1.2 differs from them, the later sections give 1.1's.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - 1.1 (R21)
-     - 1.2 trial (X22)
+     - 1.1 (R24)
+     - 1.2 (R24)
    * - Setup at SS, hold at FF
      - +27.4 ps, +4.0 ps
      - +27.1 ps, +4.0 ps
    * - Register clock arrivals at SS
      - 499.2 to 566.3 ps
-     - 499.2 to 566.8 ps
+     - 499.2 to 566.4 ps
    * - Power at the workload, IR drop
      - 33.71 mW, 2.29%
      - 33.72 mW, 2.29%
@@ -417,7 +417,7 @@ The kit describes nine metal layers. ``flow/trim_stack.py`` writes run-time copi
 Known limits and open items
 ---------------------------
 
-- Release 1.2 is a candidate. Its deciding run and its views are still to come, and its figures above are from a trial.
+- Release 1.2 (R24) keeps every figure of 1.1 below within the differences in the table above.
 - Sign-off of release 1.1 passes with nothing pending (R21, and the release run R22 on the same layout, with ``--release``). Hold closes with +4.0 ps at FF, on a chain link inside the block, and setup with +27.4 ps at SS.
 - SRAM timing rests on a typical-only model with 10% derates, so every SRAM path figure at SS and FF is an estimate.
 - The models are of ``func`` only. Their setup and hold do not follow the chip's input slew, and their lumped input capacitance leaves hold slightly optimistic on the heaviest inputs.

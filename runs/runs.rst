@@ -347,12 +347,12 @@ Each row is a run that decided something. Timing is at the slow corner (SS, 0.63
      - 91,413
      - 
    * - R24
-     - release commit of 1.2
-     - release run of 1.2: clean clone, ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``, ``signoff run --release`` on ``signoff/pia.toml`` and ``signoff/pia_counter_clear.toml``, ``make handoff``; not ended when this row was written
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     - fe8c687
+     - release run of 1.2: clean clone, ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` (SIGNOFF PASS for ``pia``, 29 passed, and ``pia_counter_clear``, 30 passed, every own check passed on both; 1.1's layout byte for byte R23's, the ECO's X23's), then ``--release`` on both (30 and 31 passed) and ``make handoff`` (passed), 5 h 14 min; figures of 1.2
+     - +27.1
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 91,429
+     - r24_release_run

@@ -4,29 +4,31 @@ Inhassoro-PIA (`pia`) is the price-improvement auction engine of an options matc
 
 ![Routed layout (R21): ladder banks in the west half, store banks in the centre and east, command and response pins west, fill pins east, AXI pins south, clock, reset and scan pins north](doc/images/pia_route.png)
 
+The present release is 1.2, commit fe8c687, signed off by the release run R24: release 1.1's layout with a counter clear added by an ECO of 16 cells (below). `make signoff` rebuilds 1.1, signs it off, makes the ECO on its database and signs that off.
+
 Release 1.1 takes 34% out of the standard cells' power at the workload (9.63 mW against 1.0's 14.67 mW) at the same outline, and keeps every target of release 1.0. Its goal is `power_mw` at most 37.0 mW (`[[goal]]` in `signoff/pia.toml`), which it meets with 33.71 mW. The changes are a clock gate for each auction's tail counts and one for its occupancy row (8a0a47e), scan chains that each start on a `clk` register, an ECO stage that gives a faster driver to any pin within 10% of the slew limit, and a clock tree stage that moves the builder's delay from above the per-auction gates to below them (54f715c) and gives each group of registers within 20 um its own balance pads (1740f99). Release 1.1 is commit 35bfe9a, signed off by the release run R22: a clean checkout of that commit gave SIGNOFF PASS in `make signoff` and again with `--release` (30 classes passed, `rebuilt` and `record` among them), every own check passed, and `make handoff` passed. R22's layout and netlist are byte for byte those of R21, the deciding run at d6d75a7, whose views and figures the release commit holds. The runs, trials and figures of 1.1 are in the R18 to R22 records in `runs/`.
 
 Release 1.0 of `pia` is commit b0feec7, signed off by the release run R17 (SIGNOFF PASS with `--release`). It can still be built from that commit: check it out into a clean folder with an empty `build/` and run `make signoff` there. Its figures are in the R12 to R17 record in `runs/`. Release 1.1 can be built the same way from 35bfe9a, and the present checkout still builds 1.1's database byte for byte, since the ECO below changes none of its sources or settings.
 
 ### Release 1.2: counter clear, by ECO
 
-Release 1.2 adds `COUNTER_CONTROL` (0x010), whose bit 0 clears the ten event counters without a core reset (see the interface document, Counter clear). It is made as a functional ECO on release 1.1's final database, and it is not signed off yet. The deciding run R23, `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a clean checkout of cb2a531 with an empty `build/`, signed off 1.1's part and was stopped in the ECO's route stage. The release run R24 then started from a clean checkout of the release commit, which adds 1.2's views in `views/counter_clear/` (built by the trial X23 from the same database and scripts), and makes both sign-offs, `--release` on both configurations and `make handoff`; it had not ended when this was written. The RTL, reference model and testbench changes are patches in `eco/counter_clear/`, which `make` applies to a copy of the sources in `build/counter_clear/src`. The ECO splices the change in at gate level, adds 16 cells and moves none, routes only the 50 nets that gained or lost a pin while every other net is held as special wiring, repairs what the route leaves short, and fills and streams the result with 1.1's own final stage. `signoff/pia_counter_clear.toml` signs it off with the same limits and a `[frozen]` table that keeps 1.1's ports, pins, pin order, outline, placement and clock tree.
+Release 1.2 adds `COUNTER_CONTROL` (0x010), whose bit 0 clears the ten event counters without a core reset (see the interface document, Counter clear). It is made as a functional ECO on release 1.1's final database. Release 1.2 is commit fe8c687, signed off by the release run R24: a clean checkout of that commit with an empty `build/` gave SIGNOFF PASS for both `signoff/pia.toml` and `signoff/pia_counter_clear.toml` in `make signoff THREADS=8 SIGNOFF_FLAGS=--record`, with every own check passed on both, then SIGNOFF PASS again with `--release` on each (30 and 31 classes passed, `rebuilt` and `record` among them), and `make handoff` passed for both. The RTL, reference model and testbench changes are patches in `eco/counter_clear/`, which `make` applies to a copy of the sources in `build/counter_clear/src`. The ECO splices the change in at gate level, adds 16 cells and moves none, routes only the nets that gained or lost a pin while every other net is held as special wiring, checks the new wires among all others with the router's DRC engine, repairs what the route leaves short (nothing, on R24), and fills and streams the result with 1.1's own final stage. `signoff/pia_counter_clear.toml` signs it off with the same limits and a `[frozen]` table that keeps 1.1's ports, pins, pin order, outline, placement and clock tree, and its goals of at most 1,500 added cells, no moved cell and at most 37.0 mW. 1.2's views are in `views/counter_clear/`, beside 1.1's in `views/`. Its abstract is 1.1's. In its timing models the clock-to-output of `s_axi_rvalid`, `s_axi_bvalid`, `scan_out[7]` and `scan_out[4]` is up to 20.3 ps later at SS, and every other arc moves by 2.9 ps or less (integration notes, Release 1.2).
 
-![ECO of release 1.2 on the routed layout of release 1.1 (trial X21, whose cells and nets X22 and X23 share): the 16 new cells ringed in red, and white lines from each to the loads of the nets that it drives. Bottom left, the write decode beside the AXI registers and the clear's line to the counters at the centre; bottom centre, the read decode and its line to `s_axi_rresp[1]`](doc/images/counter_clear_eco.png)
+![ECO of release 1.2 on the routed layout of release 1.1 (R24, `make eco-picture`): the 16 new cells ringed in red, and white lines from each to the loads of the nets that it drives. Bottom left, the write decode beside the AXI registers and the clear's line to the counters at the centre; bottom centre, the read decode and its line to `s_axi_rresp[1]`](doc/images/counter_clear_eco.png)
 
-The ECO was tried three times on the database of the release run R22 (X21 to X23, `runs/x21_x23_counter_clear_eco.rst`), each in a build folder of its own. X22's sign-off, with its own checks, passed every class but `routing`, `rebuilt` and `record`. `routing` found one corner spacing between a new wire and a neighbour's via, which the router, seeing the neighbour as fixed, had not reported. The route stage now checks the new wires among all the others with the router's DRC engine and routes such a neighbour again with them. On X23 that check found the same violation, and the second attempt was clean; `routing`, `frozen`, `slack`, `electrical`, `equiv`, `placement` and `lvs` then passed there (the rest of X23's sign-off was not run). `rebuilt` and `record` need 1.2's views and recorded figures, which come from the deciding run. Against release 1.1:
+The ECO was tried three times on the database of 1.1's release run R22 (X21 to X23, `runs/x21_x23_counter_clear_eco.rst`), which found a corner spacing between a new via and a held neighbour that the router had not judged, and led to the route check. R24's ECO gave X23's final DEF and netlist byte for byte (`runs/r24_release_run.rst`). Against release 1.1, both from R24's sign-off runs:
 
-| Figure | 1.1 (R21, repeated by R22) | 1.2 trial (X22) |
+| Figure | 1.1 (R24, `signoff/pia.toml`) | 1.2 (R24, `signoff/pia_counter_clear.toml`) |
 |---|---|---|
 | Cells added, removed, resized, moved | | 16, 0, 0, 0 |
-| Nets rerouted | | 51 |
-| Setup at SS / TT / FF, `func` | +27.4 / +205.5 / +292.2 ps | +27.1 / +207.4 / +292.1 ps |
-| Hold at FF / SS / TT | +4.0 / +4.8 / +5.9 ps | +4.0 / +4.8 / +6.4 ps |
+| Nets rerouted | | 52 |
+| Setup at SS / TT / FF, `func` | +27.4 / +205.5 / +292.2 ps | +27.1 / +205.8 / +291.8 ps |
+| Hold at FF / SS / TT | +4.0 / +4.8 / +5.9 ps | +4.0 / +7.6 / +6.0 ps |
 | Worst signal slew, capacitance at FF | 310.5 ps, 12.18 fF | 310.5 ps, 12.18 fF (the same pins) |
-| Clock skew at SS | 59.8 ps | 60.3 ps |
-| Register clock arrivals at SS (own clock report) | 499.2 to 566.3 ps | 499.2 to 566.8 ps |
+| Clock skew at SS | 59.8 ps | 59.8 ps |
+| Register clock arrivals at SS (own clock report) | 499.2 to 566.3 ps | 499.2 to 566.4 ps |
 | Power at the workload, IR drop | 33.71 mW, 2.29% | 33.72 mW, 2.29% |
-| Idle power of the standard cells | 14.3% (1.368 of 9.541 mW) | 14.3% (1.369 of 9.542 mW, X21) |
+| Idle power of the standard cells | 14.3% (1.368 of 9.541 mW) | 14.3% (1.369 of 9.542 mW) |
 | Scan flush, four-state reset, SLVT share, GDS layers | pass | pass (11.6% SLVT) |
 | Placed cells | 91,413 | 91,429 |
 
@@ -55,43 +57,44 @@ The RTL was frozen at 69eb6d5 for release 1.0, and the closure runs after the fr
 
 ## Targets and results
 
-Sign-off figures are from `signoff run signoff/pia.toml` inside `make signoff` on R21 (commit d6d75a7), whose layout the release run R22 (35bfe9a) repeated byte for byte, and the own checks ran in the same `make signoff`.
+The figures are release 1.2's, from `signoff run signoff/pia_counter_clear.toml` inside `make signoff` on the release run R24 (commit fe8c687), and the own checks ran in the same `make signoff`. Rows marked R21 are flow figures that the ECO does not change, since R24 rebuilt R21's layout byte for byte. Release 1.1's sign-off figures are in the release 1.2 section above.
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Setup, `func`, SS / TT / FF | 0 | +27.4 / +205.5 / +292.2 ps | R21, d6d75a7 |
-| Setup, `shift`, SS | 0 | +4,639 ps | R21, d6d75a7 |
-| Hold, both modes, FF / SS / TT | 0 | +4.0 / +4.8 / +5.9 ps | R21, d6d75a7 |
-| Slew, capacitance | Liberty's | 0 pins over, worst 310.5 ps of 320 ps and 12.2 fF of 23.0 fF, at FF | R21, d6d75a7 |
-| Clock-pin slew at TT | 60 ps | 53.8 ps | R21, d6d75a7 |
-| Port registers from the mean clock arrival | 5% of the period | 22.9 ps (`func`, `clk`), 35.7 ps (`func`, `aclk`), 36.6 ps (`shift`) | R21, d6d75a7 |
-| Clock skew at SS, `func` | about 60 ps | 59.8 ps (sign-off), registers and SRAMs clocked 499.2 to 566.3 ps (own clock report) | R21, d6d75a7 |
-| Unit, lane and auction gate enables at SS | ahead of the gated edge | worst slack +66.3 ps (`u_ingress_gate`), per-auction gates +175.7 ps or more | R21, d6d75a7 |
-| DRC (kit deck, 66 of 330 windows), LVS | none beyond a stock block's | 0, pass | R21, d6d75a7 |
-| Static IR drop | 3% per rail | 2.29% (16.00 mV) | R21, d6d75a7 |
-| Power at the workload | at most 37.0 mW (goal of 1.1) | 33.71 mW (SRAMs 24.08 mW, standard cells 9.63 mW) | R21, d6d75a7 |
-| Idle power, standard cells | at most 15% of load | 14.3% (1.368 of 9.541 mW) | R21, d6d75a7 |
-| Flops behind clock gates | at least 90% | 99.9% (14,409 of 14,427) | R21, d6d75a7 |
-| SLVT share | at most 28% | 11.6% | R21, d6d75a7 |
-| M8, M9 and via shapes in the GDS | none | none (own check) | R21, d6d75a7 |
-| Scan flush and capture through eight chains | pass | pass, 1,803 to 1,804 flops a chain | R21, d6d75a7 |
-| Four-state reset, no unknown control output | pass | pass on the RTL and the final netlist, 0 unknown of 585 samples | R21, d6d75a7 |
-| Final netlist equals synthesised netlist | proved | pass | R21, d6d75a7 |
-| Final netlist matches RTL | proved | pass, 8 of 44,654 compare points on 20,000 random cycles (Known limits) | R21, d6d75a7 |
-| Bench on RTL, synthesised and final netlists | every run | pass (gate-level from three random starts and all ones) | R21, d6d75a7 |
-| Coverage | 90% of lines and branches | 99.7% lines, 98.8% branches | R21, d6d75a7 |
-| Mutants | 85% of 30, 70% of 20 control | 86.7%, 100% (survivors in Known limits) | R21, d6d75a7 |
-| Insert rate / allocation rate | 100 / 100 | 100 / 100 | R21, d6d75a7 |
-| Close to first fill | at most 9 cycles | 8 | R21, d6d75a7 |
-| Die area | 31,600 to 31,607 um2 | 31,606 um2 | R21, d6d75a7 |
-| Standard cells | about 48,000 planned, 96,000 at most after synthesis | 82,191 after synthesis, 91,413 placed | R21, d6d75a7 |
+| Setup, `func`, SS / TT / FF | 0 | +27.1 / +205.8 / +291.8 ps | R24, fe8c687 |
+| Setup, `shift`, SS | 0 | +4,628 ps | R24, fe8c687 |
+| Hold, both modes, FF / SS / TT | 0 | +4.0 / +7.6 / +6.0 ps | R24, fe8c687 |
+| Slew, capacitance | Liberty's | 0 pins over, worst 310.5 ps of 320 ps and 12.2 fF of 23.0 fF, at FF | R24, fe8c687 |
+| Clock-pin slew at TT | 60 ps | 53.8 ps | R24, fe8c687 |
+| Port registers from the mean clock arrival | 5% of the period | 22.9 ps (`func`, `clk`), 35.8 ps (`func`, `aclk`), 36.6 ps (`shift`) | R24, fe8c687 |
+| Clock skew at SS, `func` | about 60 ps | 59.8 ps (sign-off), registers and SRAMs clocked 499.2 to 566.4 ps (own clock report) | R24, fe8c687 |
+| Unit, lane and auction gate enables at SS | ahead of the gated edge | worst slack +66.3 ps (`u_ingress_gate`), per-auction gates +175.7 ps or more | R24, fe8c687 |
+| DRC (kit deck, 66 of 330 windows), LVS | none beyond a stock block's | 0, pass | R24, fe8c687 |
+| Static IR drop | 3% per rail | 2.29% (16.00 mV) | R24, fe8c687 |
+| Power at the workload | at most 37.0 mW (goal of 1.1) | 33.72 mW (SRAMs 24.08 mW, standard cells 9.63 mW) | R24, fe8c687 |
+| Idle power, standard cells | at most 15% of load | 14.3% (1.369 of 9.542 mW) | R24, fe8c687 |
+| Flops behind clock gates | at least 90% | 99.9% (14,409 of 14,427) | R24, fe8c687 |
+| SLVT share | at most 28% | 11.6% | R24, fe8c687 |
+| M8, M9 and via shapes in the GDS | none | none (own check) | R24, fe8c687 |
+| Scan flush and capture through eight chains | pass | pass, 1,803 to 1,804 flops a chain | R24, fe8c687 |
+| Four-state reset, no unknown control output | pass | pass on the patched RTL and the ECO's netlist, 0 unknown of 585 samples | R24, fe8c687 |
+| Final netlist equals the synthesis of the patched RTL | proved | pass | R24, fe8c687 |
+| Final netlist matches the patched RTL | proved | pass, 8 of 44,654 compare points on 20,000 random cycles (Known limits) | R24, fe8c687 |
+| Bench on RTL, synthesised and final netlists | every run | pass on the patched RTL, its synthesis and the ECO's netlist (gate-level from three random starts and all ones) | R24, fe8c687 |
+| Coverage | 90% of lines and branches | 99.7% lines, 98.8% branches | R24, fe8c687 |
+| Mutants | 85% of 30, 70% of 20 control | 86.7%, 100% (survivors in Known limits) | R24, fe8c687 |
+| Insert rate / allocation rate | 100 / 100 | 100 / 100 | R24, fe8c687 |
+| Close to first fill | at most 9 cycles | 8 | R24, fe8c687 |
+| Die area | 31,600 to 31,607 um2 | 31,606 um2 | R24, fe8c687 |
+| Standard cells | about 48,000 planned, 96,000 at most after synthesis | 82,191 after synthesis (1.1), 91,429 placed | R24, fe8c687 |
 | Delay cells on scan links | fewer than 2,000 | 1,835 | R21, d6d75a7 |
 | Allocator lanes | 2 to 4, nearest 48,000 cells | 2 (four give 97,259 cells) | R01, R02 |
-| Utilisation after routing | none set | 57.1% | R21, d6d75a7 |
-| Hand-off models against the netlist | within 10 ps | within 8.5 ps at every corner | R21, d6d75a7 |
-| CI (`.ci/run`, clean clone, empty HOME) | about 20 minutes | 20 min 0 s, beside the release run's synthesis and placement; 20 min 31 s with the ECO's function checks | 35bfe9a; 7d0f386 |
+| ECO cells added, moved | at most 1,500, none | 16, 0 | R24, fe8c687 |
+| Utilisation after routing | none set | 57.1% | R24, fe8c687 |
+| Hand-off models against the netlist | within 10 ps | within 8.5 ps at every corner | R24, fe8c687 |
+| CI (`.ci/run`, clean clone, empty HOME) | about 20 minutes | 17 min 56 s with the ECO's function checks, beside the release run's tree stage | fe8c687 |
 
-Runs are described in `runs/`, whose `signoff.csv` holds R21's figures, which sign-off's `record` check compares. Open items stand in `signoff/pending`, which is empty.
+Runs are described in `runs/`, whose `signoff.csv` holds the figures of both configurations from R24, which sign-off's `record` check compares. Open items stand in `signoff/pending`, which is empty.
 
 ## Placed cells
 
@@ -121,9 +124,9 @@ The clock tree stage balances the built tree, and the chains are stitched by clo
 - Four mutants survive the locked testbench. Two change no port (F01). The other two hold bit 0 of the written professional count at 0, at auction 10, tick 27 and at auction 14, tick 25, because the tail counts are now written one count at a time and the locked testbench never reaches some counts with some values. The mutant check passes with 26 of 30 (86.7%, at least 85% needed) and 20 of 20 control mutants. The unit bench of the free-block manager fails on each of the two (23 failed checks, on a copy of the RTL with the mutant written in), as it does on the survivor of 961b814 (`tail_write` stuck at 1 for one count) at each of the 512 counts.
 - R17, the release run of 1.0, began at fec9045 and was moved to the release commit before its sign-off runs, instead of starting there.
 
-- Release 1.2 is not signed off yet. Its release run R24 had not ended when this was written, and `runs/signoff.csv` has no figures of `signoff/pia_counter_clear.toml` yet, so its `record` check is only written, not compared, until R24's figures are committed. The figures of 1.2 above come from trials on R22's database.
-- The ECO's route holds every other net as special wiring, because the router, run in place on the routed database, took up every net again and stopped on a pin that the ECO had not touched (X21 record). A held net that the router cannot route around, or that the router's DRC engine finds too close to a new wire once every wire is back, is released and routed again with the new nets. X22 released one net, and X23 two.
-- The ECO's skew is 60.3 ps at SS against 1.1's 59.8 ps, although no clock net was touched: a new wire's coupling moved the latest register by 0.5 ps.
+- Release 1.2 (R24) shares every limit above that rests on 1.1's layout: the slew margin, the hold margin, the SRAM estimates, the DRC windows and the LVS without devices, the RTL proof and the mutant survivors.
+- The ECO's route holds every other net as special wiring, because the router, run in place on the routed database, took up every net again and stopped on a pin that the ECO had not touched (X21 record). A held net that the router cannot route around, or that the router's DRC engine finds too close to a new wire once every wire is back, is released and routed again with the new nets. X22 released one net, and X23 and R24 two.
+- The ECO moved the worst hold path at SS, the chain head from `scan_in[5]`, from +4.8 to +7.6 ps, and which of its new wires did so was not traced.
 - The testbench gives the exact counting edge of `RESPONSES_ACCEPTED` only. For the other nine counters the interface fixes none, so after a clear with events in flight the patched bench accepts any value between the model's count and that count plus the events still in flight, and checks tighter only in its directed cases.
 
 ## Tools
@@ -138,7 +141,7 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the reference model's tests, the unit testbenches, the testbench, coverage and mutants under `signoff`, the flow through global placement and scan stitching with its constraint and floorplan checks, and the early sign-off run on the placed database. It also applies the ECO's patches to a copy of the sources and runs the patched model's tests and `signoff/pia_counter_clear.toml`'s lock, design, bench, coverage and mutant checks on that copy. With `-j4` the sign-off function runs go alongside the flow. It took 17 to 21 minutes on a clean clone with an empty HOME (17 min 21 s at 946604c, 18 min 15 s at 1740f99, 20 min 0 s at 35bfe9a beside a full run, and 20 min 31 s at 7d0f386 with the ECO's function checks, beside a partial sign-off of X23).
 
-`make place` builds the placed database in `build/pia/`. `make signoff` rebuilds release 1.1 to GDS, ECO stage and hand-off views included, and runs the sign-off command with `signoff/pia.toml` and the project's own checks (scan flush, four-state reset, idle power on the workload's VCD, SLVT share, GDS layers, clock report), and then `make clock-power`, which joins the routed tree with sign-off's power by instance and gives the tree's power by kind and depth. It then builds release 1.2's ECO on that database (`make counter-clear`, into `build/counter_clear/`) and runs the same sign-off and own checks on it with `signoff/pia_counter_clear.toml`, one after the other, because each sign-off run takes about 40 GB. `make handoff` writes the views of both, and `make eco-views` copies 1.2's into `views/counter_clear/`. On the project's build machine (15 cores, 48 GB), the release run of 1.1 (R22, `THREADS=8`) took 3 h 37 min from a clean checkout: 3 h 7 min for `make signoff` (its first 20 minutes beside CI), 25 min for `signoff run --release` and 5 min for `make handoff`. The machine's used memory, sampled every 30 s, peaked at 39.6 GB during the sign-off run inside `make signoff`, and the largest single process took 22.8 GB. The release run of 1.0 (R17, `THREADS=8`) took 2 h 0 min from a clean checkout to the hand-off views, beside other runs, then 38 min for sign-off and the own checks, 23 min for `signoff run --release` and 4 min for `make handoff`. Its memory was not recorded. R19 and R20, the same `make signoff` on release 1.1's design, took 3 h 11 min and 3 h 24 min from a clean checkout to the end of the own checks, beside CI and tree-stage trials. Used memory peaked at 42.4 GB during R21's sign-off with nothing beside it, so a full run leaves room for little else while `signoff run` works. Results repeat exactly at a fixed thread count, and the committed views hold only at `THREADS=8`, the default. `make handoff` writes the views for chip integration (see the integration notes), and `make views` copies the abstract and the timing models into `views/` after a change that moves them. `build/` is best made a link to a folder outside the checkout.
+`make place` builds the placed database in `build/pia/`. `make signoff` rebuilds release 1.1 to GDS, ECO stage and hand-off views included, and runs the sign-off command with `signoff/pia.toml` and the project's own checks (scan flush, four-state reset, idle power on the workload's VCD, SLVT share, GDS layers, clock report), and then `make clock-power`, which joins the routed tree with sign-off's power by instance and gives the tree's power by kind and depth. It then builds release 1.2's ECO on that database (`make counter-clear`, into `build/counter_clear/`) and runs the same sign-off and own checks on it with `signoff/pia_counter_clear.toml`, one after the other, because each sign-off run takes about 40 GB. `make handoff` writes the views of both, and `make eco-views` copies 1.2's into `views/counter_clear/`. On the project's build machine (15 cores, 48 GB), the release run of 1.2 (R24, `THREADS=8`) took 5 h 14 min from a clean checkout: 3 h 59 min for `make signoff` (1.1 to GDS in 1 h 58 min, its sign-off and own checks in 48 min, the ECO in 20 min and its sign-off and own checks in 53 min, with CI beside it for 18 minutes), 37 and 29 min for `signoff run --release` on the two configurations and 9 min for `make handoff`. The machine's used memory, sampled every 30 s, peaked at 40.8 GB during the ECO's sign-off run, and the largest single process took 23.9 GB. The release run of 1.1 (R22) took 3 h 37 min, with a peak of 39.6 GB. The release run of 1.0 (R17, `THREADS=8`) took 2 h 0 min from a clean checkout to the hand-off views, beside other runs, then 38 min for sign-off and the own checks, 23 min for `signoff run --release` and 4 min for `make handoff`. Its memory was not recorded. R19 and R20, the same `make signoff` on release 1.1's design, took 3 h 11 min and 3 h 24 min from a clean checkout to the end of the own checks, beside CI and tree-stage trials. Used memory peaked at 42.4 GB during R21's sign-off with nothing beside it, so a full run leaves room for little else while `signoff run` works. Results repeat exactly at a fixed thread count, and the committed views hold only at `THREADS=8`, the default. `make handoff` writes the views for chip integration (see the integration notes), and `make views` copies the abstract and the timing models into `views/` after a change that moves them. `build/` is best made a link to a folder outside the checkout.
 
 ## Contents
 
