@@ -157,4 +157,4 @@ Open after the trials
 
   Each failure ended the stage with ``timing: probe leaves setup at ... ps, hold at ... ps and ... pins over the slew limit``. The stage times with ``scan_en`` free, as the flow's own repairs do, and its figures on the good input are those that the repair stage found on X21 to X23.
 - The splice's own check did fail once, on its first run: the reset gate of ``counter_enable`` also drove a leaf clock gate of the counters, which led to treating the ten leaf gates as part of the change.
-- Skew at SS is 60.3 ps on X22 against 59.8 ps on 1.1.
+- Skew at SS is 60.3 ps on X22 against 59.8 ps on 1.1. The release run R24, whose ECO equals X23, gives 59.8 ps.
