@@ -15,7 +15,7 @@ RUN ?= build/$(DESIGN_TOP)
 REPORTS := $(RUN)/reports
 LOGS := $(RUN)/logs
 KEYS := $(RUN)/keys
-# Results that hand-off and sign-off read: release 1.1's, or those of the ECO (COUNTER CLEAR ECO)
+# Results that hand-off and sign-off read
 VIEW_RUN ?= $(RUN)
 VIEW_REPORTS := $(VIEW_RUN)/reports
 VIEW_LOGS := $(VIEW_RUN)/logs
@@ -40,7 +40,7 @@ export FUNC_SDC := constraints/pia_func.sdc
 export SHIFT_SDC := constraints/pia_shift.sdc
 export TMPDIR := /tmp
 
-.PHONY: eco-views eco-picture signoff-function-eco test-model-eco signoff-one handoff-one counter-clear eco-source eco-synth eco-splice eco-route all clock-power platform synth floorplan pdn place_global place ci-flow check-floorplan test-check-floorplan \
+.PHONY: signoff-one handoff-one all clock-power platform synth floorplan pdn place_global place ci-flow check-floorplan test-check-floorplan \
         picture readme-picture clean FORCE scan cts grt route eco final gds handoff views bump-points workload-vcd signoff ci test-model test-unit test-checks bench signoff-function signoff-early \
         unit-stat
 
@@ -261,10 +261,7 @@ $(HANDOFF)/manifest.md5: $(HANDOFF_REPORTS) $(HANDOFF_MODES:%=$(HANDOFF)/pia_%.s
 	mv $@.tmp $@
 	cat $(HANDOFF_REPORTS)
 handoff-one: $(HANDOFF)/manifest.md5
-handoff:
-	$(MAKE) --no-print-directory handoff-one
-	$(MAKE) --no-print-directory counter-clear
-	$(MAKE) --no-print-directory handoff-one $(ECO_VIEW_SETTINGS)
+handoff: handoff-one
 
 # COMMITTED VIEWS
 # The release's abstract and timing models are kept in views/, and sign-off compares them with the
@@ -273,10 +270,6 @@ VIEWS_DIR ?= views
 views: $(HANDOFF)/manifest.md5
 	mkdir -p $(VIEWS_DIR)
 	cp $(HANDOFF)/pia.lef $(addprefix $(HANDOFF)/,$(HANDOFF_LIBS)) $(VIEWS_DIR)/
-
-# Release 1.2's views, from the ECO's database, in a folder of their own beside 1.1's
-eco-views: counter-clear
-	$(MAKE) --no-print-directory views $(ECO_VIEW_SETTINGS)
 
 # SIGN-OFF INPUTS
 # Each bump feeds the M7 straps under its pad, and the SRAMs' Liberty loses its own power tables so
@@ -304,22 +297,13 @@ $(VIEW_RUN)/workload.vcd: $(VIEW_RUN)/9_final.v $(WORKLOAD_SOURCES)
 workload-vcd: $(VIEW_RUN)/workload.vcd
 
 # SIGN-OFF
-# Release 1.1 is signed off first and then the ECO, one after the other, because each sign-off run
-# takes about 40 GB. For each, every check runs, and the target fails afterwards if any one of them
-# failed. The scan flush and the workload's gate-level run go alongside the sign-off run, which takes
+# Every check runs, and the target fails afterwards if any one of them failed. The scan flush and the workload's gate-level run go alongside the sign-off run, which takes
 # most of its time in one process.
 SIGNOFF_CONFIG ?= signoff/pia.toml
 SIGNOFF_OUT ?= build/signoff/pia
 # --record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_FLAGS ?=
-ECO_VIEW_SETTINGS = VIEW_RUN=$(ECO_RUN) SIGNOFF_CONFIG=signoff/pia_$(ECO_NAME).toml SIGNOFF_OUT=build/signoff/pia_$(ECO_NAME) \
-  DESIGN_JSON=$(ECO_SRC)/design.json CHECKS_BUILD=$(ECO_RUN)/checks VIEWS_DIR=views/$(ECO_NAME)
-signoff:
-	@failed=""; \
-	$(MAKE) --no-print-directory signoff-one || failed="$$failed pia"; \
-	$(MAKE) --no-print-directory counter-clear && $(MAKE) --no-print-directory signoff-one $(ECO_VIEW_SETTINGS) || failed="$$failed pia_$(ECO_NAME)"; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: both configurations and every own check passed"
+signoff: signoff-one
 
 signoff-one: $(VIEW_RUN)/9_final.gds $(VIEW_RUN)/9_final.v $(VIEW_RUN)/scan_chains.txt $(RUN)/3_bump_points.toml $(SRAM_POWER_VIEWS) $(HANDOFF)/pia.lef $(addprefix $(HANDOFF)/,$(HANDOFF_LIBS))
 	@grep "^sources" $(RUN)/3_bump_points.toml > $(RUN)/bump_points.expected
@@ -349,147 +333,6 @@ clock-power: $(VIEW_RUN)/9_final.odb
 	TREE_DB=$(VIEW_RUN)/9_final.odb TREE_REPORT=$(VIEW_REPORTS)/clock_tree.tsv $(OPENROAD) flow/clock_tree_report.tcl > $(VIEW_LOGS)/clock_tree.log
 	$(PYTHON) flow/clock_power_report.py $(VIEW_REPORTS)/clock_tree.tsv $(SIGNOFF_OUT)/power/instances.tsv > $(VIEW_REPORTS)/clock_power.txt
 	head -n 10 $(VIEW_REPORTS)/clock_power.txt
-
-# COUNTER CLEAR ECO
-# Release 1.2 is a functional ECO on release 1.1's final database. The RTL, model and testbench changes
-# are patches that are applied to a copy of the sources, so every target above still builds 1.1.
-ECO_NAME := counter_clear
-ECO_DIR := eco/$(ECO_NAME)
-ECO_RUN ?= build/$(ECO_NAME)
-ECO_SRC := $(ECO_RUN)/src
-ECO_REPORTS := $(ECO_RUN)/reports
-ECO_LOGS := $(ECO_RUN)/logs
-ECO_KEYS := $(ECO_RUN)/keys
-ECO_PATCHES := $(wildcard $(ECO_DIR)/rtl.patch $(ECO_DIR)/model.patch $(ECO_DIR)/tb.patch $(ECO_DIR)/design.patch)
-ECO_SOURCES := design.json $(RTL_FILES) $(wildcard tb/*.sv tb/*.sh model/*.py tests/model/*.py tests/cases/*.hex sim/macros/*.v)
-ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-OPENROAD_ECO = ECO_REPORTS=$(ECO_REPORTS) $(OPENROAD)
-
-# Patched sources, with design.json naming the copies
-$(eval $(call content_key,source,$(ECO_PATCHES) $(ECO_SOURCES) $(ECO_DIR)/relocate.py,,$(ECO_KEYS)))
-$(ECO_SRC)/design.json: $(ECO_KEYS)/source.md5
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)/tests
-	cp -r rtl tb model sim design.json $(ECO_SRC)/
-	cp -r tests/model tests/cases $(ECO_SRC)/tests/
-	for patch in $(ECO_PATCHES); do patch -p1 -s --batch -d $(ECO_SRC) < $$patch || exit 1; done
-	if find $(ECO_SRC) -name '*.rej' -o -name '*.orig' | grep .; then echo "eco-source: a patch did not apply cleanly"; exit 1; fi
-	$(PYTHON) $(ECO_DIR)/relocate.py $(ECO_SRC)
-eco-source: $(ECO_SRC)/design.json
-
-# Synthesis of the patched copy, for equivalence only
-$(ECO_RTL_FILES): $(ECO_SRC)/design.json ;
-$(eval $(call content_key,eco_synth,$(ECO_RTL_FILES) flow/synth.tcl flow/abc_delay.script $(PLATFORM_DIR)/manifest.md5,$(CLOCK_PERIOD_PS) $(SYNTH_VT) $(CLOCK_GATE_MIN_FLOPS) $(SYNTH_PARAMETERS),$(ECO_KEYS)))
-$(ECO_RUN)/1_synth.v: $(ECO_KEYS)/eco_synth.md5 | platform
-	@mkdir -p $(ECO_REPORTS) $(ECO_LOGS)
-	RESULTS_DIR=$(ECO_RUN) REPORTS_DIR=$(ECO_REPORTS) RTL_FILES="$(ECO_RTL_FILES)" \
-	  /usr/bin/time -f "synth %e s" yosys -c flow/synth.tcl > $(ECO_LOGS)/1_synth.log 2>&1 || { tail -20 $(ECO_LOGS)/1_synth.log; exit 1; }
-	mv $@.tmp $@
-eco-synth: $(ECO_RUN)/1_synth.v
-
-# Gate-level splice on the final database
-$(eval $(call content_key,splice,$(RUN)/9_final.odb $(ECO_DIR)/splice.py,,$(ECO_KEYS)))
-$(ECO_RUN)/1_splice.odb: $(ECO_KEYS)/splice.md5
-	@mkdir -p $(ECO_REPORTS) $(ECO_LOGS)
-	IN_ODB=$(RUN)/9_final.odb OUT_ODB=$@ REPORT=$(ECO_REPORTS)/splice.txt TOUCHED_NETS=$(ECO_RUN)/1_touched_nets.txt \
-	  $(OPENROAD_PYTHON) $(ECO_DIR)/splice.py > $(ECO_LOGS)/1_splice.log 2>&1 || { cat $(ECO_LOGS)/1_splice.log; exit 1; }
-	grep "^splice:" $(ECO_LOGS)/1_splice.log
-eco-splice: $(ECO_RUN)/1_splice.odb
-
-# PLACE AND ROUTE
-# New cells are placed with every start cell locked. The nets that gained or lost a pin are routed in a
-# session where every other net is held as special wiring, and gets its own wire back afterwards, so no
-# other wire moves. The router's DRC engine then checks the new wires among the others, and a neighbour
-# in a violation is routed again with them in the next attempt. $(1) stage, $(2) input database, $(3) cells to place, $(4) nets that lost a pin,
-# $(5) repairs to make first.
-define eco_place_route
-	IN_ODB=$(2) OUT_ODB=$(ECO_RUN)/$(1)_placed.odb ECO_CELLS='$(3)' TOUCHED_NETS=$(4) $(5) \
-	  $(OPENROAD_ECO) -log $(ECO_LOGS)/$(1)_place.log $(ECO_DIR)/place.tcl > $(ECO_LOGS)/$(1)_place.out 2>&1 || { tail -5 $(ECO_LOGS)/$(1)_place.out; exit 1; }
-	grep "^place:" $(ECO_LOGS)/$(1)_place.log
-	rm -f $(ECO_RUN)/$(1)_released_nets.txt && touch $(ECO_RUN)/$(1)_released_nets.txt
-	for attempt in 1 2 3; do \
-	  export STAGE=$(1) RELEASED_NETS=$(ECO_RUN)/$(1)_released_nets.txt OPEN_NETS=$(ECO_RUN)/$(1)_open_nets.txt HELD_WIRES=$(ECO_RUN)/$(1)_held_wires.txt; \
-	  IN_ODB=$(ECO_RUN)/$(1)_placed.odb OUT_ODB=$(ECO_RUN)/$(1)_held.odb \
-	    $(OPENROAD_PYTHON) $(ECO_DIR)/hold_wires.py > $(ECO_LOGS)/$(1)_hold_wires_$$attempt.log 2>&1 || { cat $(ECO_LOGS)/$(1)_hold_wires_$$attempt.log; exit 1; }; \
-	  grep "^hold_wires:" $(ECO_LOGS)/$(1)_hold_wires_$$attempt.log; \
-	  for round in 1 2 3; do \
-	    ROUND=$$round ROUNDS=3 IN_ODB=$(ECO_RUN)/$(1)_held.odb OUT_ODB=$(ECO_RUN)/$(1)_held.odb \
-	      $(OPENROAD_ECO) -log $(ECO_LOGS)/$(1)_route_$$attempt.$$round.log $(ECO_DIR)/route.tcl > $(ECO_LOGS)/$(1)_route_$$attempt.$$round.out 2>&1 || { tail -5 $(ECO_LOGS)/$(1)_route_$$attempt.$$round.out; exit 1; }; \
-	    grep "^route:" $(ECO_LOGS)/$(1)_route_$$attempt.$$round.log; \
-	    if grep -q "^route: clean" $(ECO_LOGS)/$(1)_route_$$attempt.$$round.log; then break; fi; \
-	  done; \
-	  IN_ODB=$(ECO_RUN)/$(1)_held.odb OUT_ODB=$@ \
-	    $(OPENROAD_PYTHON) $(ECO_DIR)/restore_wires.py > $(ECO_LOGS)/$(1)_restore_wires_$$attempt.log 2>&1 || { cat $(ECO_LOGS)/$(1)_restore_wires_$$attempt.log; exit 1; }; \
-	  grep "^restore_wires:" $(ECO_LOGS)/$(1)_restore_wires_$$attempt.log; \
-	  IN_ODB=$@ $(OPENROAD_ECO) -log $(ECO_LOGS)/$(1)_route_check_$$attempt.log $(ECO_DIR)/route_check.tcl \
-	    > $(ECO_LOGS)/$(1)_route_check_$$attempt.out 2>&1 || { tail -5 $(ECO_LOGS)/$(1)_route_check_$$attempt.out; exit 1; }; \
-	  grep "^route_check:" $(ECO_LOGS)/$(1)_route_check_$$attempt.log; \
-	  if grep -q "^route_check: 0 violations" $(ECO_LOGS)/$(1)_route_check_$$attempt.log; then break; fi; \
-	  if [ $$attempt = 3 ]; then echo "route_check: violations left after three attempts"; rm -f $@; exit 1; fi; \
-	done
-	rm -f $(ECO_RUN)/$(1)_held.odb
-endef
-ECO_ROUTE_SCRIPTS := flow/load.tcl $(ECO_DIR)/place.tcl $(ECO_DIR)/hold_wires.py $(ECO_DIR)/route.tcl $(ECO_DIR)/restore_wires.py $(ECO_DIR)/route_check.tcl
-ECO_ROUTE_SETTINGS := $(ROUTE_ITERATIONS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_ROUTING_LAYER) $(ROUTE_LAYER_ADJUSTMENTS)
-
-$(eval $(call content_key,eco_route,$(ECO_RUN)/1_splice.odb $(ECO_ROUTE_SCRIPTS),$(ECO_ROUTE_SETTINGS),$(ECO_KEYS)))
-$(ECO_RUN)/3_route.odb: $(ECO_KEYS)/eco_route.md5
-	$(call eco_place_route,2,$(ECO_RUN)/1_splice.odb,eco_*,$(ECO_RUN)/1_touched_nets.txt,)
-eco-route: $(ECO_RUN)/3_route.odb
-
-# Timing on the extracted route, and the repairs that it chooses
-ECO_HOLD_MARGIN_PS := 3
-export ECO_HOLD_MARGIN_PS
-$(eval $(call content_key,eco_timing,$(ECO_RUN)/3_route.odb flow/load.tcl $(ECO_DIR)/timing.tcl $(FUNC_SDC),$(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS),$(ECO_KEYS)))
-$(ECO_RUN)/3_fixes.txt: $(ECO_KEYS)/eco_timing.md5
-	STAGE=route IN_ODB=$(ECO_RUN)/3_route.odb OUT_SPEF=$(ECO_RUN)/3_route.spef FIXES=$@.tmp \
-	  $(OPENROAD_ECO) -log $(ECO_LOGS)/3_timing.log $(ECO_DIR)/timing.tcl > $(ECO_LOGS)/3_timing.out 2>&1 || { tail -5 $(ECO_LOGS)/3_timing.out; exit 1; }
-	mv $@.tmp $@
-	grep "^timing:" $(ECO_LOGS)/3_timing.log
-
-# Repairs placed and routed. With nothing to repair the routed database goes on as it is.
-$(eval $(call content_key,eco_repair,$(ECO_RUN)/3_route.odb $(ECO_RUN)/3_fixes.txt $(ECO_ROUTE_SCRIPTS),$(ECO_ROUTE_SETTINGS) $(HOLD_BUFFERS) $(ECO_HOLD_MARGIN_PS),$(ECO_KEYS)))
-$(ECO_RUN)/4_repair.odb: $(ECO_KEYS)/eco_repair.md5
-	rm -f $(ECO_RUN)/4_repair_routed.odb
-	if [ -s $(ECO_RUN)/3_fixes.txt ]; then \
-	  $(MAKE) --no-print-directory $(ECO_RUN)/4_repair_routed.odb && cp $(ECO_RUN)/4_repair_routed.odb $@; \
-	else cp $(ECO_RUN)/3_route.odb $@; echo "repair: nothing to repair"; fi
-
-$(ECO_RUN)/4_repair_routed.odb: $(ECO_RUN)/3_fixes.txt
-	$(call eco_place_route,4,$(ECO_RUN)/3_route.odb,eco_hold_*,/dev/null,FIXES=$(ECO_RUN)/3_fixes.txt)
-
-# The repaired database must meet setup and hold before it is filled
-$(eval $(call content_key,eco_check,$(ECO_RUN)/4_repair.odb flow/load.tcl $(ECO_DIR)/timing.tcl $(FUNC_SDC),$(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS),$(ECO_KEYS)))
-$(ECO_RUN)/8_eco.odb: $(ECO_KEYS)/eco_check.md5
-	STAGE=repair REQUIRE_MET=1 IN_ODB=$(ECO_RUN)/4_repair.odb OUT_SPEF=$(ECO_RUN)/4_repair.spef FIXES=$(ECO_RUN)/4_fixes.txt \
-	  $(OPENROAD_ECO) -log $(ECO_LOGS)/4_timing.log $(ECO_DIR)/timing.tcl > $(ECO_LOGS)/4_timing.out 2>&1 || { tail -5 $(ECO_LOGS)/4_timing.out; exit 1; }
-	grep "^timing:" $(ECO_LOGS)/4_timing.log
-	cp $(ECO_RUN)/4_repair.odb $@
-
-# Fill, views and extracted timing, by the release's own final stage
-$(eval $(call content_key,eco_final,$(ECO_RUN)/8_eco.odb flow/load.tcl flow/summary.tcl flow/final.tcl $(FUNC_SDC),$(FILL_CELLS),$(ECO_KEYS)))
-$(ECO_RUN)/9_final.odb: $(ECO_KEYS)/eco_final.md5
-	RESULTS_DIR=$(ECO_RUN) REPORTS_DIR=$(ECO_REPORTS) $(OPENROAD) -log $(ECO_LOGS)/9_final.log flow/final.tcl \
-	  > $(ECO_LOGS)/9_final.out 2>&1 || { tail -5 $(ECO_LOGS)/9_final.out; exit 1; }
-	cat $(ECO_REPORTS)/final_summary.txt
-$(ECO_RUN)/9_final.def $(ECO_RUN)/9_final.v $(ECO_RUN)/9_final.spef: $(ECO_RUN)/9_final.odb ;
-
-$(ECO_RUN)/9_final.gds: $(ECO_RUN)/9_final.odb flow/stream_gds.py
-	IN_DEF=$(ECO_RUN)/9_final.def OUT_GDS=$@ klayout -zz -r flow/stream_gds.py > $(ECO_LOGS)/9_gds.log 2>&1 || { cat $(ECO_LOGS)/9_gds.log; exit 1; }
-	grep "^stream_gds:" $(ECO_LOGS)/9_gds.log
-counter-clear: $(ECO_SRC)/design.json $(ECO_RUN)/9_final.gds $(ECO_RUN)/1_synth.v $(ECO_RUN)/4_scan.v $(ECO_RUN)/scan_chains.txt
-
-# Picture of the ECO's cells and nets on the routed layout, reduced for the README
-$(ECO_REPORTS)/eco_cells.png: $(ECO_RUN)/9_final.odb $(ECO_DIR)/picture.tcl
-	IN_ODB=$(ECO_RUN)/9_final.odb PICTURE=$@ OVERLAY=$(ECO_REPORTS)/eco_cells.txt QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -log $(ECO_LOGS)/picture.log $(ECO_DIR)/picture.tcl > /dev/null
-	test -s $@
-eco-picture: $(ECO_REPORTS)/eco_cells.png $(ECO_DIR)/overlay.py
-	$(PYTHON) $(ECO_DIR)/overlay.py $< $(ECO_REPORTS)/eco_cells.txt doc/images/counter_clear_eco.png
-
-# The ECO keeps the scan chains, so its hand-off carries release 1.1's stitched netlist and chain list
-$(ECO_RUN)/4_scan.v $(ECO_RUN)/scan_chains.txt: $(ECO_RUN)/%: $(RUN)/%
-	cp $< $@
 
 # CI
 # Runs through global placement, then fails on an unconstrained endpoint, a constraint that
@@ -536,18 +379,11 @@ test-checks:
 signoff-function: $(SRAM_POWER_VIEWS)
 	signoff run signoff/pia.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(THREADS)
 
-# The ECO's function checks run on the patched copy of the sources
-signoff-function-eco: $(ECO_SRC)/design.json $(SRAM_POWER_VIEWS)
-	signoff run signoff/pia_$(ECO_NAME).toml --only lock,design,bench,coverage,mutants --out build/signoff/function_$(ECO_NAME) -j $(THREADS)
-
-test-model-eco: $(ECO_SRC)/design.json
-	cd $(ECO_SRC) && python3 -m pytest -q -p no:cacheprovider tests/model
-
 signoff-early: $(RUN)/4_place_global.odb $(SRAM_POWER_VIEWS)
 	signoff run signoff/pia.toml --early $(RUN)/4_place_global.odb --out build/signoff/early -j $(THREADS)
 
 # The README's test command runs the function checks, the flow to global placement and early sign-off.
-ci: test-model test-model-eco test-unit test-checks signoff-function signoff-function-eco ci-flow test-check-floorplan signoff-early
+ci: test-model test-unit test-checks signoff-function ci-flow test-check-floorplan signoff-early
 
 # PICTURE
 picture: $(REPORTS)/pia_place.png

@@ -6,6 +6,7 @@ from pia_model import (
     BUY,
     CLASSES,
     COUNTER_ADDRESSES,
+    COUNTER_CONTROL_ADDRESS,
     CUSTOMER,
     GUARANTEE_ADDRESS,
     ID_ADDRESS,
@@ -187,7 +188,7 @@ def registers(case):
     case.read(tick_address(0, 31))
     case.read(tick_address(3, 17))
 
-    # read-only and unmapped
+    # read-only, unmapped, and a clear of counters that are still zero
     for address in (ID_ADDRESS, STATUS_ADDRESS, COUNTER_ADDRESSES["REJECT_TICK"], 0x010, 0x068, 0x140, 0x600):
         case.write(address, 0xFFFF_FFFF)
     case.read(ID_ADDRESS)
@@ -460,6 +461,17 @@ def rejections(case):
     case.close(0)
     case.close(4)
     case.response(4, CUSTOMER, 6, 10, 0xC122)
+
+    # counters cleared between sessions, and counting again
+    case.write(COUNTER_CONTROL_ADDRESS, 0xFFFF_FFFE)
+    case.write(COUNTER_CONTROL_ADDRESS, 0x1, strobe=0xE)
+    case.read(COUNTER_ADDRESSES["RESPONSES_ACCEPTED"])
+    case.write(COUNTER_CONTROL_ADDRESS, 0x1)
+    case.read(COUNTER_CONTROL_ADDRESS)
+    case.start(5, BUY, 0, 1, 100, 0xC005)
+    case.response(5, CUSTOMER, 3, 40, 0xC131)
+    case.response(5, CUSTOMER, 3, 501, 0xC132)
+    case.close(5)
 
 
 def full_store(case):

@@ -42,6 +42,7 @@ ID_ADDRESS = 0x000
 GUARANTEE_ADDRESS = 0x004
 STATUS_ADDRESS = 0x008
 CONFIG_INFO_ADDRESS = 0x00C
+COUNTER_CONTROL_ADDRESS = 0x010
 COUNTER_BASE = 0x040
 CLASS_BASE = 0x100
 TICK_BASE = 0x400
@@ -190,7 +191,7 @@ class PiaModel:
         self.totals = {}
         self.blocks_in_use = 0
         self.sequence = 0
-        self.counters = {name: 0 for name in COUNTER_NAMES}
+        self.clear_counters()
 
     def axi_reset(self):
         self.guarantee = GUARANTEE_RESET
@@ -216,6 +217,10 @@ class PiaModel:
     # STORE SPACE
     def free_blocks(self):
         return BLOCKS - self.blocks_in_use
+
+    # COUNTERS
+    def clear_counters(self):
+        self.counters = {name: 0 for name in COUNTER_NAMES}
 
     def _count(self, name, amount=1):
         self.counters[name] = (self.counters[name] + amount) % COUNTER_MODULUS
@@ -377,6 +382,8 @@ class PiaModel:
             return self.status(), OKAY
         if address == CONFIG_INFO_ADDRESS:
             return self.lanes, OKAY
+        if address == COUNTER_CONTROL_ADDRESS:
+            return 0, OKAY
         for name, counter_address in COUNTER_ADDRESSES.items():
             if address == counter_address:
                 return self.counters[name], OKAY
@@ -394,6 +401,10 @@ class PiaModel:
             if value > GUARANTEE_MAXIMUM:
                 return SLVERR
             self.guarantee = value
+            return OKAY
+        if address == COUNTER_CONTROL_ADDRESS:
+            if strobe & 1 and data & 1:
+                self.clear_counters()
             return OKAY
         if CLASS_BASE <= address < CLASS_BASE + 4 * CLASSES:
             number = (address - CLASS_BASE) // 4

@@ -593,6 +593,7 @@ module pia #(
         .clk(config_clk),
         .event_clk(clk),
         .rst,
+        .aclk_edge(aclken_q),
         .counter_enable,
         .accepted,
         .inserted,

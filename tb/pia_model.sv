@@ -97,7 +97,7 @@ class pia_model;
       total[i] = 0;
     end
     blocks_used = 0;
-    for (int i = 0; i < 10; i++) counter[i] = 0;
+    clear_counters();
     next_sequence = 0;
     expected.delete();
     invariants.reset();
@@ -109,6 +109,15 @@ class pia_model;
     for (int t = 0; t < 4; t++)
       for (int k = 0; k < 32; k++)
         tick_table[t][k] = k;
+  endfunction
+
+  // COUNTERS
+  function void clear_counters();
+    for (int i = 0; i < 10; i++) counter[i] = 0;
+  endfunction
+
+  function bit clears_counters(bit [11:0] address, bit [31:0] data, bit [3:0] strobe);
+    return address[11:2] == 10'h004 && strobe[0] && data[0];
   endfunction
 
   function int chain_index(int auction, int tick, bit professional);
@@ -147,6 +156,8 @@ class pia_model;
       guarantee = value[6:0];
       return 2'b00;
     end
+    // The clear takes effect at the edge where the slave performs the write, so the bench applies it.
+    if (address == 12'h010) return 2'b00;
     if (address >= 12'h100 && address < 12'h140) begin
       value = merge(class_rule[address[5:2]], data, strobe);
       class_rule[address[5:2]] = value & 32'h00ff_ffff;
@@ -169,6 +180,7 @@ class pia_model;
     else if (address == 12'h004) data = guarantee;
     else if (address == 12'h008) data = open_mask() | (free_blocks() << 17);
     else if (address == 12'h00c) data = lanes;
+    else if (address == 12'h010) data = 0;
     else if (address >= 12'h040 && address <= 12'h064) data = counter[(address - 12'h040) >> 2];
     else if (address >= 12'h100 && address < 12'h140) data = class_rule[address[5:2]];
     else if (address >= 12'h400 && address < 12'h600) data = tick_table[address[8:7]][address[6:2]];

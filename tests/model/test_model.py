@@ -6,6 +6,8 @@ from make_cases import class_value
 from pia_model import (
     BUY,
     COUNTER_ADDRESSES,
+    COUNTER_CONTROL_ADDRESS,
+    COUNTER_NAMES,
     CUSTOMER,
     GUARANTEE_ADDRESS,
     ID_ADDRESS,
@@ -373,7 +375,7 @@ def test_register_access_rules():
     assert model.axi_read(ID_ADDRESS) == (ID_VALUE, OKAY)
     assert model.axi_read(GUARANTEE_ADDRESS) == (40, OKAY)
     assert model.axi_read(tick_address(3, 17)) == (17, OKAY)
-    assert model.axi_read(0x010) == (0, SLVERR)
+    assert model.axi_read(0x014) == (0, SLVERR)
     assert model.axi_read(0x600) == (0, SLVERR)
     assert model.axi_write(ID_ADDRESS, 0) == SLVERR
     assert model.axi_write(STATUS_ADDRESS, 0) == SLVERR
@@ -423,6 +425,115 @@ def test_counters_wrap_at_32_bits():
     model.counters["COMMANDS_REJECTED"] = 0xFFFF_FFFF
     model.command(0)
     assert model.axi_read(COUNTER_ADDRESSES["COMMANDS_REJECTED"]) == (0, OKAY)
+
+
+# COUNTER CLEAR
+# all ten counters above zero, auction 0 open
+def busy_model():
+    model = model_with_class(1, maximum=500)
+    for auction in range(8):
+        model.command(start_command(auction, BUY, 0, 1, 1000, 0x10 + auction))
+        for tick in range(32):
+            respond(model, auction, PROFESSIONAL, tick, 1, tick)
+    assert respond(model, 0, CUSTOMER, 0, 1, 1) == REJECT_FULL
+    for auction in range(1, 8):
+        model.command(close_command(auction))
+    assert respond(model, 0, CUSTOMER, 3, 499, 2) == INSERTED
+    assert respond(model, 9, CUSTOMER, 3, 10, 3) == REJECT_CLOSED
+    assert respond(model, 0, CUSTOMER, 999, 10, 4) == REJECT_TICK
+    assert respond(model, 0, CUSTOMER, 3, 501, 5) == REJECT_SIZE
+    model.axi_write(class_address(1), class_value())
+    assert respond(model, 0, CUSTOMER, 9, TOTAL_LIMIT, 6) == INSERTED
+    assert respond(model, 0, CUSTOMER, 9, 1, 7) == REJECT_TOTAL
+    model.command(0)
+    assert all(model.counters[name] != 0 for name in COUNTER_NAMES)
+    return model
+
+
+def counter_reads(model):
+    return [model.axi_read(COUNTER_ADDRESSES[name]) for name in COUNTER_NAMES]
+
+
+@pytest.mark.parametrize("data, strobe", [(0x1, 0xF), (0xFFFF_FFFF, 0xF), (0xFFFF_FFFF, 0x1), (0x0000_0101, 0x1)])
+def test_counter_control_clears_the_ten_counters(data, strobe):
+    model = busy_model()
+    assert model.axi_write(COUNTER_CONTROL_ADDRESS, data, strobe) == OKAY
+    assert counter_reads(model) == [(0, OKAY)] * 10
+
+
+@pytest.mark.parametrize(
+    "data, strobe",
+    [(0x0, 0xF), (0xFFFF_FFFE, 0xF), (0x1, 0xE), (0xFFFF_FFFF, 0x0), (0x0000_0100, 0x2)],
+)
+def test_counter_control_writes_that_clear_nothing(data, strobe):
+    model = busy_model()
+    before = counter_reads(model)
+    assert model.axi_write(COUNTER_CONTROL_ADDRESS, data, strobe) == OKAY
+    assert counter_reads(model) == before
+
+
+def test_counter_control_reads_zero():
+    model = busy_model()
+    assert model.axi_read(COUNTER_CONTROL_ADDRESS) == (0, OKAY)
+    assert model.axi_read(COUNTER_CONTROL_ADDRESS | 0x3) == (0, OKAY)
+    assert model.axi_write(COUNTER_CONTROL_ADDRESS | 0x2, 0x1) == OKAY
+    assert model.axi_read(COUNTER_CONTROL_ADDRESS) == (0, OKAY)
+    assert counter_reads(model) == [(0, OKAY)] * 10
+
+
+def test_counter_clear_keeps_everything_else():
+    model = busy_model()
+    twin = busy_model()
+    assert model.axi_write(COUNTER_CONTROL_ADDRESS, 0x1) == OKAY
+
+    # sequence numbers, STATUS, configuration and the open auction are those of a model never cleared
+    assert model.sequence == twin.sequence
+    assert model.axi_read(STATUS_ADDRESS) == twin.axi_read(STATUS_ADDRESS)
+    assert model.axi_read(class_address(1)) == twin.axi_read(class_address(1))
+    assert respond(model, 0, CUSTOMER, 3, 7, 8) == respond(twin, 0, CUSTOMER, 3, 7, 8)
+    assert model.command(close_command(0)) == twin.command(close_command(0))
+
+
+def test_counters_count_from_zero_after_a_clear():
+    model = busy_model()
+    model.axi_write(COUNTER_CONTROL_ADDRESS, 0x1)
+    respond(model, 0, CUSTOMER, 4, 20, 1)
+    respond(model, 0, CUSTOMER, 4, 0, 2)
+    respond(model, 12, CUSTOMER, 4, 20, 3)
+    records = model.command(close_command(0))
+    model.command(close_command(0))
+
+    counters = model.counters
+    assert counters["RESPONSES_ACCEPTED"] == 3
+    assert counters["RESPONSES_INSERTED"] == 1
+    assert counters["REJECT_SIZE"] == 1
+    assert counters["REJECT_CLOSED"] == 1
+    assert counters["COMMANDS_REJECTED"] == 1
+    assert counters["SWEEPS"] == 1
+    assert counters["FILL_RECORDS"] == len(records)
+
+    # with the pipeline empty the accepted responses are those inserted or rejected
+    outcomes = sum(counters[name] for name in COUNTER_NAMES[1:7])
+    assert outcomes == counters["RESPONSES_ACCEPTED"]
+
+
+def test_counter_read_and_clear_in_one_cycle():
+    model = busy_model()
+    accepted = model.counters["RESPONSES_ACCEPTED"]
+    write_response, data, read_response = model.axi_write_and_read(
+        COUNTER_CONTROL_ADDRESS, 0x1, 0xF, COUNTER_ADDRESSES["RESPONSES_ACCEPTED"]
+    )
+    assert (write_response, data, read_response) == (OKAY, accepted, OKAY)
+    assert model.axi_read(COUNTER_ADDRESSES["RESPONSES_ACCEPTED"]) == (0, OKAY)
+
+
+def test_axi_reset_keeps_counters_and_clear_still_works():
+    model = busy_model()
+    before = counter_reads(model)
+    model.axi_reset()
+    assert counter_reads(model) == before
+    assert model.axi_write(COUNTER_CONTROL_ADDRESS, 0x1) == OKAY
+    assert counter_reads(model) == [(0, OKAY)] * 10
 
 
 # RESETS
