@@ -9,9 +9,11 @@ module pia_config_tb;
     int          failed;
 
     // CLOCKS
-    // The AXI clock rises on every second core edge, as the AXI clock gate gives it.
+    // The AXI clock rises on every second core edge, as the AXI clock gate gives it, and aclk_edge
+    // is high in the core cycle that ends at an AXI edge.
     logic clk;
     logic aclk;
+    logic aclk_edge;
 
     initial begin
         clk = 1'b0;
@@ -20,12 +22,15 @@ module pia_config_tb;
 
     initial begin
         aclk = 1'b0;
+        aclk_edge = 1'b1;
         forever begin
             @(posedge clk);
             aclk = 1'b1;
+            aclk_edge <= 1'b0;
             @(negedge clk);
             aclk = 1'b0;
             @(posedge clk);
+            aclk_edge <= 1'b1;
         end
     end
 
@@ -287,10 +292,11 @@ module pia_config_tb;
     endtask
 
     task automatic unmapped_reads();
-        logic [11:0] unmapped [5] = '{12'h010, 12'h03C, 12'h068, 12'h140, 12'h600};
+        logic [11:0] unmapped [5] = '{12'h014, 12'h03C, 12'h068, 12'h140, 12'h600};
         foreach (unmapped[i]) begin
             expect_read(unmapped[i], 32'd0, 2'b10, "unmapped read");
         end
+        expect_read(12'h010, 32'd0, 2'b00, "COUNTER_CONTROL reads as zero");
     endtask
 
     // Events are pulsed on the core clock while the counters are read on the AXI clock.
