@@ -29,6 +29,7 @@ export FLOW_HOME THREADS DESIGN_TOP PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS S
 export CLOCK_PERIOD_PS SYNTH_VT CLOCK_GATE_MIN_FLOPS
 export CORE_UTILISATION ASPECT_RATIO CORE_WIDTH_UM CORE_HEIGHT_UM CORE_MARGIN_UM LADDER_X_FRACTION STORE_X_FRACTIONS MACRO_CHANNEL_UM
 export MACRO_HALO_UM MACRO_PIN_HALO_UM SHORT_ROW_UM PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL
+export SPARE_MIX SPARE_TIES SPARE_ROWS SPARE_MAX_PITCH_UM SPARE_CLEARANCE_UM SPARE_EDGE_UM
 export CORE_STRAP_PITCH_UM TOP_STRAP_PITCH_UM MACRO_STRAP_PITCH_UM FEED_PITCH_UM MAX_STRAP_TRACK_SHARE
 export PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_MARGIN_PS
 export CLOCK_BALANCE_BUFFER CLOCK_BALANCE_STEP_PS CLOCK_BALANCE_OUTLIER_SHARE CLOCK_GATE_ENABLE_MARGIN_PS CLOCK_GATE_LIFT_CELLS CTS_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER_UM CLOCK_WIRE_LAYERS MIN_CLOCK_ROUTING_LAYER CLOCK_SLEW_TARGET_PS CLOCK_SLEW_GROUP_UM HOLD_MARGIN_PS SCAN_HOLD_MARGIN_PS PORT_HOLD_MARGIN_PS HOLD_BUFFERS
@@ -40,7 +41,7 @@ export FUNC_SDC := constraints/pia_func.sdc
 export SHIFT_SDC := constraints/pia_shift.sdc
 export TMPDIR := /tmp
 
-.PHONY: signoff-one handoff-one all clock-power platform synth floorplan pdn place_global place ci-flow check-floorplan test-check-floorplan \
+.PHONY: spare-plan signoff-one handoff-one all clock-power platform synth floorplan pdn place_global place ci-flow check-floorplan test-check-floorplan \
         picture readme-picture clean FORCE scan cts grt route eco final gds handoff views bump-points workload-vcd signoff ci test-model test-unit test-checks bench signoff-function signoff-early \
         unit-stat
 
@@ -103,9 +104,13 @@ $(RUN)/3_pdn.odb: $(KEYS)/pdn.md5
 pdn: $(RUN)/3_pdn.odb
 
 # GLOBAL PLACEMENT
-$(eval $(call content_key,place_global,$(RUN)/3_pdn.odb flow/scan_swap.py flow/load.tcl flow/place_global.tcl $(FUNC_SDC),$(PLACE_DENSITY) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)))
+# Spare cells are placed and fixed after the scan swap, so that the placer works round them.
+SPARE_SETTINGS := $(SPARE_MIX) $(SPARE_TIES) $(SPARE_ROWS) $(SPARE_MAX_PITCH_UM) $(SPARE_CLEARANCE_UM) $(SPARE_EDGE_UM)
+$(eval $(call content_key,place_global,$(RUN)/3_pdn.odb flow/scan_swap.py flow/place_spares.py flow/load.tcl flow/place_global.tcl $(FUNC_SDC),$(PLACE_DENSITY) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(SPARE_SETTINGS)))
 $(RUN)/4_place_global.odb: $(KEYS)/place_global.md5
 	$(OPENROAD_PYTHON) flow/scan_swap.py $(RUN)/3_pdn.odb $(RUN)/4_1_scan.odb > $(LOGS)/4_1_scan.log 2>&1 || { cat $(LOGS)/4_1_scan.log; exit 1; }
+	$(OPENROAD_PYTHON) flow/place_spares.py $(RUN)/4_1_scan.odb $(RUN)/4_1_spares.odb $(REPORTS)/spares.txt > $(LOGS)/4_1_spares.log 2>&1 || { cat $(LOGS)/4_1_spares.log; exit 1; }
+	grep "^place_spares:" $(LOGS)/4_1_spares.log
 	$(OPENROAD) -log $(LOGS)/4_2_place_global.log flow/place_global.tcl > $(LOGS)/4_2_place_global.out 2>&1 || { tail -5 $(LOGS)/4_2_place_global.out; exit 1; }
 place_global: $(RUN)/4_place_global.odb
 
@@ -127,8 +132,11 @@ $(RUN)/4_scan.odb: $(KEYS)/scan.md5
 scan: $(RUN)/4_scan.odb
 
 # DETAILED PLACEMENT AND REPAIR
-$(eval $(call content_key,place,$(RUN)/4_scan.odb flow/load.tcl flow/summary.tcl flow/place.tcl $(FUNC_SDC),$(SETUP_MARGIN_PS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)))
+$(eval $(call content_key,place,$(RUN)/4_scan.odb flow/split_nets.py flow/load.tcl flow/summary.tcl flow/place.tcl $(FUNC_SDC),$(SETUP_MARGIN_PS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(SPLIT_ROOTS) $(SPLIT_MAX_LOADS)))
 $(RUN)/5_place.odb: $(KEYS)/place.md5
+	SPLIT_ROOTS='$(SPLIT_ROOTS)' SPLIT_MAX_LOADS=$(SPLIT_MAX_LOADS) \
+	  $(OPENROAD_PYTHON) flow/split_nets.py $(RUN)/4_scan.odb $(RUN)/5_1_split.odb $(REPORTS)/split_nets.txt > $(LOGS)/5_1_split.log 2>&1 || { cat $(LOGS)/5_1_split.log; exit 1; }
+	grep "^split_nets:" $(LOGS)/5_1_split.log
 	$(OPENROAD) -log $(LOGS)/5_place.log flow/place.tcl > /dev/null
 	cat $(REPORTS)/place_summary.txt
 place: $(RUN)/5_place.odb
@@ -334,6 +342,14 @@ clock-power: $(VIEW_RUN)/9_final.odb
 	$(PYTHON) flow/clock_power_report.py $(VIEW_REPORTS)/clock_tree.tsv $(SIGNOFF_OUT)/power/instances.tsv > $(VIEW_REPORTS)/clock_power.txt
 	head -n 10 $(VIEW_REPORTS)/clock_power.txt
 
+# SPARE PLAN
+# Release 1.2's counter clear, mapped onto the spares nearest the configuration registers, for the
+# integration notes. The cell table comes from 1.2's ECO database (flow/spare_plan_source.py).
+$(REPORTS)/spare_plan.rst: $(RUN)/9_final.odb flow/spare_plan.py flow/spare_plan_counter_clear.txt
+	$(OPENROAD_PYTHON) flow/spare_plan.py $(RUN)/9_final.odb flow/spare_plan_counter_clear.txt $@ > $(LOGS)/spare_plan.log 2>&1 || { cat $(LOGS)/spare_plan.log; exit 1; }
+	grep "^spare_plan:" $(LOGS)/spare_plan.log
+spare-plan: $(REPORTS)/spare_plan.rst
+
 # CI
 # Runs through global placement, then fails on an unconstrained endpoint, a constraint that
 # matches nothing, an illegal macro or an unconnected supply in either mode, or on a miss of the
@@ -362,6 +378,12 @@ test-check-floorplan: $(RUN)/4_scan.odb
 	     --floorplan-report $(REPORTS)/floorplan.txt >> $(LOGS)/check_floorplan_bad_chain.log 2>&1; then \
 	   echo "check_floorplan passed a broken scan chain"; exit 1; \
 	 else grep "FAIL" $(LOGS)/check_floorplan_bad_chain.log; echo "check_floorplan rejected the broken chain as expected"; fi
+	@IN_ODB=$(RUN)/4_scan.odb OUT_ODB=$(RUN)/check_floorplan_bad_spares.odb \
+	  $(OPENROAD_PYTHON) tests/cases/check_floorplan_bad/break_spares.py > $(LOGS)/check_floorplan_bad_spares.log 2>&1
+	@if $(OPENROAD_PYTHON) flow/check_floorplan.py --db $(RUN)/check_floorplan_bad_spares.odb --settings flow/settings.mk \
+	     --floorplan-report $(REPORTS)/floorplan.txt >> $(LOGS)/check_floorplan_bad_spares.log 2>&1; then \
+	   echo "check_floorplan passed a broken spare island"; exit 1; \
+	 else grep "FAIL" $(LOGS)/check_floorplan_bad_spares.log | cut -c1-160; echo "check_floorplan rejected the broken spare island as expected"; fi
 
 # FUNCTION
 test-model:

@@ -1,4 +1,5 @@
 import argparse
+import math
 import re
 import sys
 from pathlib import Path
@@ -12,6 +13,9 @@ ALLOWED_LAYERS = {f"M{level}" for level in range(1, 8)} | {f"V{level}" for level
 REMOVED_LAYERS = {"V7", "M8", "V8", "M9", "V9", "Pad"}
 PIN_LAYERS = {"M4", "M5", "M6"}
 FLUSH_UM = 0.1
+MIN_SPARE_ISLANDS = 24
+MAX_TIE_LOADS = 32
+SPARE_REACH_UM = 28.0
 
 failures = []
 
@@ -233,9 +237,73 @@ if stitched:
         check(max(lengths) - min(lengths) <= 1, f"chain lengths {min(lengths)} to {max(lengths)} differ by more than one")
         check(sum(lengths) == len(scan_flops), f"chains hold {sum(lengths)} of {len(scan_flops)} scan flops")
 
+# SPARE CELLS
+# Every island holds the settings' mix and tie cells, fixed, LVT and kept from repair, with every
+# input on one of its own tie nets and no output on a net.
+islands = {}
+for inst in block.getInsts():
+    match = re.fullmatch(r"spare_(x\d+y\d+)_(\w+)_(\d+)", inst.getName())
+    if inst.getName().startswith("spare_") and check(match, f"{inst.getName()} is not named by island and function"):
+        islands.setdefault(match.group(1), []).append(inst)
+if "SPARE_MIX" in settings and "SPARE_TIES" in settings and "SPARE_MAX_PITCH_UM" in settings:
+    expected = {}
+    for item in settings["SPARE_MIX"].split():
+        function, count = item.split(":")
+        expected[function] = int(count)
+    expected["TIELOx1"] = int(settings["SPARE_TIES"])
+    check(len(islands) >= MIN_SPARE_ISLANDS, f"{len(islands)} spare islands, fewer than {MIN_SPARE_ISLANDS}")
+    keep_outs = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().isBlock()]
+    keep_outs += [blockage.getBBox() for blockage in block.getBlockages()]
+    centres = {}
+    for island, insts in sorted(islands.items()):
+        mix = {}
+        for inst in insts:
+            function = inst.getMaster().getName().replace("_ASAP7_75t_L", "")
+            mix[function] = mix.get(function, 0) + 1
+            check(inst.getMaster().getName().endswith("_ASAP7_75t_L"), f"{inst.getName()} is not LVT")
+            check(not inst.getMaster().isSequential(), f"{inst.getName()} is a flop")
+            check(inst.getPlacementStatus() == "FIRM", f"{inst.getName()} is {inst.getPlacementStatus()}, not fixed")
+            check(inst.isDoNotTouch(), f"{inst.getName()} is not dont_touch")
+            box = inst.getBBox()
+            check(all(box.xMax() <= k.xMin() or box.xMin() >= k.xMax() or box.yMax() <= k.yMin() or box.yMin() >= k.yMax()
+                      for k in keep_outs), f"{inst.getName()} overlaps a macro or a channel")
+            for iterm in inst.getITerms():
+                if iterm.getSigType() != "SIGNAL":
+                    continue
+                net = iterm.getNet()
+                if iterm.isOutputSignal() and function != "TIELOx1":
+                    check(net is None, f"{inst.getName()}/{iterm.getMTerm().getName()} drives {net.getName() if net else ''}")
+                elif iterm.isInputSignal():
+                    tie = [t for t in net.getITerms() if t.isOutputSignal()] if net else []
+                    check(net is not None and net.getName().startswith(f"spare_{island}_tie_") and len(tie) == 1
+                          and tie[0].getInst().getMaster().getName().startswith("TIELO"),
+                          f"{inst.getName()}/{iterm.getMTerm().getName()} is not tied low within its island")
+                else:
+                    loads = len(net.getITerms()) - 1 if net else 0
+                    check(0 < loads <= MAX_TIE_LOADS, f"{inst.getName()} ties {loads} inputs, not 1 to {MAX_TIE_LOADS}")
+        check(mix == expected, f"island {island} holds {mix}, not the mix {expected}")
+        xs = [(i.getBBox().xMin() + i.getBBox().xMax()) / 2 for i in insts]
+        ys = [(i.getBBox().yMin() + i.getBBox().yMax()) / 2 for i in insts]
+        centres[island] = (sum(xs) / len(xs), sum(ys) / len(ys))
+    pitch = float(settings["SPARE_MAX_PITCH_UM"]) * dbu
+    for island, (x, y) in centres.items():
+        nearest = min((math.hypot(x - a, y - b) for other, (a, b) in centres.items() if other != island), default=0)
+        check(0 < nearest <= pitch, f"island {island} is {nearest / dbu:.1f} um from its nearest neighbour, over {pitch / dbu:.0f}")
+    if centres:
+        worst = 0.0
+        step = 2 * dbu
+        for y in range(core.yMin(), core.yMax() + 1, step):
+            for x in range(core.xMin(), core.xMax() + 1, step):
+                if any(k.xMin() <= x <= k.xMax() and k.yMin() <= y <= k.yMax() for k in keep_outs):
+                    continue
+                worst = max(worst, min(math.hypot(x - a, y - b) for a, b in centres.values()))
+        check(worst <= SPARE_REACH_UM * dbu, f"a standard-cell point lies {worst / dbu:.1f} um from the nearest island, over {SPARE_REACH_UM}")
+else:
+    check(False, "settings SPARE_MIX, SPARE_TIES or SPARE_MAX_PITCH_UM are missing")
+
 for failure in failures:
     print(f"check_floorplan: FAIL {failure}")
 if failures:
     sys.exit(1)
 print(f"check_floorplan: pass ({len(ladder) + len(store)} macros, {len(list(block.getBTerms()))} ports, "
-      f"{'eight chains' if stitched else 'chains not stitched yet'})")
+      f"{'eight chains' if stitched else 'chains not stitched yet'}, {len(islands)} spare islands)")

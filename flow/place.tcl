@@ -2,7 +2,7 @@ source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/summary.tcl
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
-read_db $results/4_scan.odb
+read_db $results/5_1_split.odb
 read_sdc $::env(FUNC_SDC)
 
 source $::env(PLATFORM_DIR)/setRC.tcl

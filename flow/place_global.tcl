@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/load.tcl
 set results $::env(RESULTS_DIR)
-read_db $results/4_1_scan.odb
+read_db $results/4_1_spares.odb
 read_sdc $::env(FUNC_SDC)
 
 # PARASITIC ESTIMATES

@@ -41,6 +41,18 @@ MACRO_STRAP_PITCH_UM := 2.16
 FEED_PITCH_UM := 40.0
 MAX_STRAP_TRACK_SHARE := 0.15
 
+# SPARE CELLS
+# About 1% of the placed cells, one island a grid cell at a pitch of at most 35 um. The mix holds
+# release 1.2's counter clear in two islands (two AND5, four AND4, two NOR3, an AND3, an OR2, two AND2,
+# a NOR2 and three inverters) and leans on the functions that the netlist uses most.
+SPARE_MIX := INVx1:3 NAND2x1:3 NOR2x1:3 AND2x2:2 OR2x2:1 NAND3x1:1 NOR3x1:2 AND3x1:1 AND4x1:2 AND5x1:1 \
+             AO21x1:2 OA21x2:1 AOI21x1:1 OAI21x1:1 AO22x1:1 XOR2x2:1 XNOR2x2:1 BUFx6f:1
+SPARE_TIES := 3
+SPARE_ROWS := 4
+SPARE_MAX_PITCH_UM := 35
+SPARE_CLEARANCE_UM := 3
+SPARE_EDGE_UM := 8
+
 # SCAN
 # The scan-enable tree is built from the SE pins up, and each trunk level doubles the diameter bound of
 # the level below. Its slew limit is 10% below the Liberty's 320 ps max_transition, the margin that the
@@ -58,6 +70,11 @@ PLACE_DENSITY := 0.70
 MIN_ROUTING_LAYER := M2
 MAX_ROUTING_LAYER := M7
 SETUP_MARGIN_PS := 10
+# The tail-count read address from the ingress tick register reaches every auction's counts, and
+# its placement tree left nets of up to 93 loads whose routed slew was 310.5 ps at FF (R21), so
+# those nets are split by location before repair.
+SPLIT_ROOTS := u_ingress\.i1_tick\[\d+\]
+SPLIT_MAX_LOADS := 32
 
 # CLOCK TREE
 CTS_BUFFER := BUFx12_ASAP7_75t_L

@@ -107,17 +107,43 @@ proc cell_power {window vcd report} {
             fail "report_power for the $window window has no $group row ($report)"
         }
     }
-    return [expr {[dict get $rows Sequential] + [dict get $rows Combinational] + [dict get $rows Clock]}]
+    set cells [expr {[dict get $rows Sequential] + [dict get $rows Combinational] + [dict get $rows Clock]}]
+
+    # SPARE CELLS
+    # The spares and their tie cells are counted in the rows above, and their own sum is kept apart.
+    set spare_power 0.0
+    set spares [get_cells -quiet spare_*]
+    if {[llength $spares] > 0} {
+        set spare_report [file rootname $report]_spares.txt
+        report_power -instances $spares -digits 6 > $spare_report
+        set file [open $spare_report]
+        set counted 0
+        foreach line [split [read $file] "\n"] {
+            if {[regexp {^\s*([-0-9.e+]+)\s+([-0-9.e+]+)\s+([-0-9.e+]+)\s+([-0-9.e+]+)\s+(spare_\S+)$} $line -> internal switching leakage total name]} {
+                set spare_power [expr {$spare_power + $total}]
+                incr counted
+            }
+        }
+        close $file
+        if {$counted != [llength $spares]} {
+            fail "report_power gave $counted of [llength $spares] spare cells in the $window window ($spare_report)"
+        }
+    }
+    return [list $cells $spare_power [llength $spares]]
 }
 
-set load_power [cell_power load $work/load.vcd $work/load_power.txt]
-set idle_power [cell_power idle $work/idle.vcd $work/idle_power.txt]
+lassign [cell_power load $work/load.vcd $work/load_power.txt] load_power load_spares spare_count
+lassign [cell_power idle $work/idle.vcd $work/idle_power.txt] idle_power idle_spares
 if {$load_power <= 0} {
     fail "standard-cell power in the load window is $load_power W"
 }
 set ratio [expr {100.0 * $idle_power / $load_power}]
 puts [format "idle_power: load %.3f mW, idle %.3f mW" [expr {1e3 * $load_power}] [expr {1e3 * $idle_power}]]
+puts [format "idle_power: %d spare and tie cells, %.4f mW in the load window and %.4f mW idle" \
+  $spare_count [expr {1e3 * $load_spares}] [expr {1e3 * $idle_spares}]]
 puts [format "FIGURE idle_power_ratio_pct %.1f" $ratio]
+puts [format "FIGURE idle_power_ratio_without_spares_pct %.2f" \
+  [expr {100.0 * ($idle_power - $idle_spares) / ($load_power - $load_spares)}]]
 
 # GATED FLOPS
 # A flop counts as gated when its clock pin traces back through buffers and inverters to an ICG output.
