@@ -41,7 +41,7 @@ export FUNC_SDC := constraints/pia_func.sdc
 export SHIFT_SDC := constraints/pia_shift.sdc
 export TMPDIR := /tmp
 
-.PHONY: spare-plan signoff-one handoff-one all clock-power platform synth floorplan pdn place_global place ci-flow check-floorplan test-check-floorplan \
+.PHONY: compare-models trace-arcs spare-plan signoff-one handoff-one all clock-power platform synth floorplan pdn place_global place ci-flow check-floorplan test-check-floorplan \
         picture readme-picture clean FORCE scan cts grt route eco final gds handoff views bump-points workload-vcd signoff ci test-model test-unit test-checks bench signoff-function signoff-early \
         unit-stat
 
@@ -278,6 +278,30 @@ VIEWS_DIR ?= views
 views: $(HANDOFF)/manifest.md5
 	mkdir -p $(VIEWS_DIR)
 	cp $(HANDOFF)/pia.lef $(addprefix $(HANDOFF)/,$(HANDOFF_LIBS)) $(VIEWS_DIR)/
+
+# MODEL COMPARISON
+# The timing models just built against the release before, arc by arc, whose views are read from
+# its commit. trace-arcs then times the paths behind chosen arcs on a build of each release, to
+# split each move into clock arrival and data path.
+PREVIOUS_RELEASE := fe8c687
+PREVIOUS_VIEWS := views/counter_clear
+PREVIOUS_DIR := build/previous_views
+$(VIEW_REPORTS)/model_compare.txt: $(addprefix $(HANDOFF)/,$(HANDOFF_LIBS)) flow/compare_models.py
+	rm -rf $(PREVIOUS_DIR) && mkdir -p $(PREVIOUS_DIR)
+	for lib in $(HANDOFF_LIBS); do git show $(PREVIOUS_RELEASE):$(PREVIOUS_VIEWS)/$$lib > $(PREVIOUS_DIR)/$$lib || exit 1; done
+	python3 flow/compare_models.py $(PREVIOUS_DIR) $(HANDOFF) $@
+compare-models: $(VIEW_REPORTS)/model_compare.txt
+
+TRACE_CORNER ?= slow
+trace-arcs: $(VIEW_RUN)/9_final.odb $(VIEW_RUN)/9_final.spef flow/trace_arcs.tcl flow/trace_compare.py
+	@test -n "$(TRACE_PREVIOUS_RUN)" || { echo "trace-arcs: TRACE_PREVIOUS_RUN must name a build folder of the release before"; exit 1; }
+	@test -n "$(TRACE_PORTS)" || { echo "trace-arcs: TRACE_PORTS must list the ports to trace"; exit 1; }
+	CORNER=$(TRACE_CORNER) IN_ODB=$(TRACE_PREVIOUS_RUN)/9_final.odb IN_SPEF=$(TRACE_PREVIOUS_RUN)/9_final.spef PORTS='$(TRACE_PORTS)' \
+	  REPORT=$(VIEW_REPORTS)/trace_previous_$(TRACE_CORNER).txt $(OPENROAD) flow/trace_arcs.tcl > $(VIEW_LOGS)/trace_previous.log 2>&1 || { tail -5 $(VIEW_LOGS)/trace_previous.log; exit 1; }
+	CORNER=$(TRACE_CORNER) IN_ODB=$(VIEW_RUN)/9_final.odb IN_SPEF=$(VIEW_RUN)/9_final.spef PORTS='$(TRACE_PORTS)' \
+	  REPORT=$(VIEW_REPORTS)/trace_$(TRACE_CORNER).txt $(OPENROAD) flow/trace_arcs.tcl > $(VIEW_LOGS)/trace.log 2>&1 || { tail -5 $(VIEW_LOGS)/trace.log; exit 1; }
+	python3 flow/trace_compare.py $(VIEW_REPORTS)/trace_previous_$(TRACE_CORNER).txt $(VIEW_REPORTS)/trace_$(TRACE_CORNER).txt \
+	  $(VIEW_REPORTS)/trace_compare_$(TRACE_CORNER).txt
 
 # SIGN-OFF INPUTS
 # Each bump feeds the M7 straps under its pad, and the SRAMs' Liberty loses its own power tables so

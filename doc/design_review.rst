@@ -1,7 +1,7 @@
 Design review
 =============
 
-Before design work started, the architecture plan was reviewed with only the requirements and the plan itself as input. A second set of cases was raised later from the same two documents. The row clock gates of release 1.1 were reviewed in the same way, from the requirements, the specification and the RTL change (DR-19 and DR-20), before they became one gate per auction on ``clk`` (8a0a47e). The plan of release 1.2, the counter clear made as an ECO on release 1.1's database, was reviewed from the requirements, the plan and the released configuration RTL (DR-21 to DR-25). Each row gives the failing case, its severity, the fix now in the specification or the reason for none, and the test or run that covers it. A row stays open until its test passes.
+Before design work started, the architecture plan was reviewed with only the requirements and the plan itself as input. A second set of cases was raised later from the same two documents. The row clock gates of release 1.1 were reviewed in the same way, from the requirements, the specification and the RTL change (DR-19 and DR-20), before they became one gate per auction on ``clk`` (8a0a47e). The plan of release 1.2, the counter clear made as an ECO on release 1.1's database, was reviewed from the requirements, the plan and the released configuration RTL (DR-21 to DR-25). The plan of release 1.3, the next base with the clear in the RTL and spare cells, was reviewed from the requirements, the plan and the released project (DR-26 to DR-29). Each row gives the failing case, its severity, the fix now in the specification or the reason for none, and the test or run that covers it. A row stays open until its test passes.
 
 .. list-table::
    :header-rows: 1
@@ -162,4 +162,28 @@ Before design work started, the architecture plan was reviewed with only the req
      - medium
      - The ECO routes only the nets that gained or lost a pin, with every other net held as special wiring, so no other wire moves. Every endpoint below the margins after that route gets a delay cell or threshold swaps, whichever net it is on.
      - sign-off ``slack``, ``electrical`` and ``routing``, and the clock report, on the ECO's database: ``slack`` and ``electrical`` passed on X22 with nothing to repair, ``routing`` failed there on a neighbour that the router held (fixed for X23); all passed on R24, with nothing to repair
+     - closed
+   * - DR-26
+     - A spare flop with its clock and data tied low stops the scan swap on its open output, and the timer lists its clock pin as an unclocked register and its data pin as an unconstrained endpoint, so the CI flow check and sign-off's ``constrained`` check fail. A false path on it matches no path, which ``exceptions`` rejects.
+     - high
+     - No spare flop. The islands hold combinational cells only, and a change that needs a register is a base-layer ECO.
+     - CI floorplan check (no spare is sequential), the CI flow check and early sign-off on the placed database with the spares, sign-off ``constrained`` and ``exceptions`` on the final database
+     - open
+   * - DR-27
+     - Copies of ``u_ingress.i1_tick`` or its decode for each group of auctions are merged again by synthesis, so the 79- and 44-load repair nets come back at 310.5 ps. A design-wide ``set_max_fanout`` would hold every net to it in sign-off, the spares' tie nets included, and a tie net of 76 inputs breaks the tie cell's capacitance limit.
+     - high
+     - The nets of the read address tree are split at placement, before repair, found from the tick register by query and divided by location. No design-wide fanout limit. Three tie cells to an island, at most 24 loads each.
+     - placement report ``split_nets.txt``, sign-off ``electrical`` with the worst signal slew at most 294 ps at FF
+     - open
+   * - DR-28
+     - A mix of a few NAND2 and NOR2 to an island cannot take 1.2's combinational clear (two AND5, four AND4, two NOR3, an AND3, an OR2, two AND2, a NOR2 and three inverters), and a pulse flop in the mix has nothing to stitch.
+     - medium
+     - The mix is set from a gate-by-gate mapping of 1.2's change and from the netlist's most used functions, with three-, four- and five-input gates, so that the change fits in two neighbouring islands. The flop count stays 14,427.
+     - ``make spare-plan`` (mapping table in the integration notes), CI floorplan check of island count, mix and spacing, scan flush
+     - open
+   * - DR-29
+     - The lock holds 1.2's testbench and cases, so until the fold lands ``signoff lock`` fails at main, and a build of 1.0, 1.1 or 1.2 beside the newer lock fails ``lock``.
+     - medium
+     - The fold of the three patches is the first landing. An earlier release is built from its commit in a clean folder of its own, where the lock has nothing to compare.
+     - CI's ``lock``: passed on a clean clone at 85d0bda, the fold with its unit testbench fix
      - closed

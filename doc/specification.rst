@@ -175,11 +175,11 @@ Each response in the pro-rata level of the workload is sized to get at least one
 Counter clear
 -------------
 
-Release 1.2 adds ``COUNTER_CONTROL`` (0x010), whose bit 0 clears the ten event counters without a core reset. It was made as an ECO on release 1.1's routed database, so the RTL of 1.1 stays as it is and the change is a patch of the configuration slave (``eco/counter_clear/rtl.patch``).
+``COUNTER_CONTROL`` (0x010) clears the ten event counters without a core reset when bit 0 is written. Release 1.2 added it as an ECO on release 1.1's routed database. From release 1.3 it is part of the configuration slave's RTL, as released in 1.2.
 
-The clear is ``write_perform`` at word 0x004 with bit 0 and its strobe, gated by ``!axi_reset`` and by ``aclk_edge``. ``aclk_edge`` is ``aclken_q``, the free-running register that enables the AXI clock gate, so it is high in the core cycle that ends at an AXI edge. A write is held for the two core edges of its AXI cycle, and the clear therefore takes only the second, which is also the AXI edge that performs the write and raises ``s_axi_bvalid``. No pulse register is needed, so the scan chains keep their 1,803 and 1,804 flops. ``counter_clear``, the core reset OR the clear, replaces the reset in every counter's next state and in ``counter_enable``, so the counters' clock gate opens for a clear on an idle block. A write to 0x010 answers ``OKAY``, and a read returns 0 with ``OKAY``.
+The clear is ``write_perform`` at word 0x004 with bit 0 and its strobe, gated by ``!axi_reset`` and by ``aclk_edge``. ``aclk_edge`` is ``aclken_q``, the free-running register that enables the AXI clock gate, so it is high in the core cycle that ends at an AXI edge. A write is held for the two core edges of its AXI cycle, and the clear therefore takes only the second, which is also the AXI edge that performs the write and raises ``s_axi_bvalid``. No pulse register is needed, so the flop count stays 14,427 and the scan chains keep their 1,803 and 1,804 flops. ``counter_clear``, the core reset OR the clear, replaces the reset in every counter's next state and in ``counter_enable``, so the counters' clock gate opens for a clear on an idle block. A write to 0x010 answers ``OKAY``, and a read returns 0 with ``OKAY``.
 
-The ECO splices this in at gate level rather than copying logic from a new synthesis. Synthesis had folded the reset of each counter into one or two gates per counter and into the enables of the ten leaf clock gates below the counters' own gate. Those 27 reset inputs take ``counter_clear`` or its inverse, and 16 cells are added for the write decode, the clear, the OR with the reset and the two response bits. Copying the counters' cones instead would have copied their ten incrementers, about 1,100 to 1,900 cells.
+The ECO of 1.2 spliced this in at gate level with 16 cells (two AND5, four AND4, two NOR3, an AND3, an OR2, two AND2, a NOR2 and three inverters), for the write decode, the clear, the OR with the reset and the two response bits. That change sets the mix of the spare cells (Floorplan).
 
 Units
 -----
@@ -315,7 +315,9 @@ The cell report script gives, for the synthesis statistics, the standard cells, 
    * - Hold cells
      - Numbered ``hold`` cells of hold repair, and the ``scan_hold_buffer_`` delay cells put on short scan chain links
    * - Tie cells
-     - All ``TIEHI`` and ``TIELO`` cells, most of them placed one per load by tie fanout repair
+     - All ``TIEHI`` and ``TIELO`` cells of the logic, most of them placed one per load by tie fanout repair
+   * - Spare cells
+     - ``spare_`` cells, the spares and their own tie cells
 
 Logic is below the synthesis count, because timing-driven global placement removes synthesised buffers and the buffers that it adds are counted as repair buffers.
 
@@ -383,7 +385,9 @@ Hold is repaired in ``func`` in the tree and global-route stages, and again in `
 Slew margins
 ~~~~~~~~~~~~
 
-Electrical repair keeps all pins 10% below the Liberty slew limit of 320 ps, on the placement estimate in the place stage and on the global-route estimate in the global-route stage. Setup repair then clones and resizes cells, and the global-route stage therefore repairs once more afterwards, with a 25% slew margin. No fanout bound is set. R16 routed 389 nets of 32 or more loads, and the worst of them reached 293 ps at FF on a repair buffer with 83 loads. A bound of 32 in both repairs (R18) put ``BUFx2`` cells with 32 loads on the accept decision and left global routing at -98 ps. R09, without that last repair, had one buffer net of 61 loads and 150 um of wire at 195 ps on the placement estimate and 333 ps once extracted.
+Electrical repair keeps all pins 10% below the Liberty slew limit of 320 ps, on the placement estimate in the place stage and on the global-route estimate in the global-route stage. Setup repair then clones and resizes cells, and the global-route stage therefore repairs once more afterwards, with a 25% slew margin. No design-wide fanout bound is set, because sign-off would then hold every net to it. R16 routed 389 nets of 32 or more loads, and the worst of them reached 293 ps at FF on a repair buffer with 83 loads. A bound of 32 in both repairs (R18) put ``BUFx2`` cells with 32 loads on the accept decision and left global routing at -98 ps. R09, without that last repair, had one buffer net of 61 loads and 150 um of wire at 195 ps on the placement estimate and 333 ps once extracted.
+
+The tail-count read address is the exception. It is decoded from ``u_ingress.i1_tick`` and reaches all 512 counts of the 16 auctions, mostly ``AO21`` mux inputs. The timing-driven placer buffers it into a tree whose last nets carried up to 93 loads, and on release 1.1 two of them (79 and 44 loads) reached 310.5 ps at FF once routed (R21). The place stage therefore splits every net of that tree with more than 32 loads before repair. The nets are found from the tick register's nets through the gates that read them and the buffers below, the loads are halved by location along the longer side of their box until each group has at most 32, and each group gets a copy of the net's driver at its centre.
 
 Floorplan
 ---------
@@ -413,6 +417,59 @@ The outline is a 1.5:1 rectangle set from a 52% starting utilisation, taken as t
 - Fill registers lie along the east edge in record order, ``fill_data[127:0]`` in the north half and ``[255:128]`` in the south half.
 - The configuration sits in the south, near the AXI pins on the west half of the south edge and near the sweep.
 - A channel between macros is either at least 10 um wide, with a soft placement blockage, or closed. Halos keep the placer off the macros' pin edges.
+
+Spare cells
+~~~~~~~~~~~
+
+From release 1.3 the standard-cell area holds spare cells, so that a later change can be made in metal alone. They are about 1% of the placed cells, in islands of one mix on a grid of 7 by 5 cells over the core (30.3 by 28.4 um, under the 35 um bound). An island sits at its grid point, or where that point falls on a macro, its halo, a channel or within 8 um of the core edge, at the nearest clear place in its grid cell. A grid cell with no clear place has no island. Every point of the standard-cell area then lies within about 27 um of an island.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function (LVT)
+     - Per island
+     - Function (LVT)
+     - Per island
+   * - ``INVx1``
+     - 3
+     - ``AND5x1``
+     - 1
+   * - ``NAND2x1``
+     - 3
+     - ``AO21x1``
+     - 2
+   * - ``NOR2x1``
+     - 3
+     - ``OA21x2``
+     - 1
+   * - ``AND2x2``
+     - 2
+     - ``AOI21x1``
+     - 1
+   * - ``OR2x2``
+     - 1
+     - ``OAI21x1``
+     - 1
+   * - ``NAND3x1``
+     - 1
+     - ``AO22x1``
+     - 1
+   * - ``NOR3x1``
+     - 2
+     - ``XOR2x2``
+     - 1
+   * - ``AND3x1``
+     - 1
+     - ``XNOR2x2``
+     - 1
+   * - ``AND4x1``
+     - 2
+     - ``BUFx6f``
+     - 1
+
+The mix holds release 1.2's 16 cells in two neighbouring islands and otherwise follows the functions that the netlist uses most (``AO21``, inverters, ``NOR2``, ``AND2``, ``OA21``, ``NAND2``, ``XOR2``, ``AO22``). It has no flop. A flop with a tied clock is an unclocked register and one with a tied data pin an unconstrained endpoint, which sign-off's ``constrained`` check rejects, and a clocked spare would draw clock power against the idle target. A later change that needs a register is a base-layer ECO.
+
+Every input is tied low. Each island has three ``TIELOx1`` cells, and the inputs are dealt round them, so that a tie net has at most 24 loads, about 15 fF against the cell's 46 fF. No spare output has a net. The spares are placed and fixed after the scan swap and before global placement, one free site beside each, and marked ``dont_touch`` with their tie nets, which keeps repair, resizing, tie fanout repair, scan and the tree from them. A metal-only change must clear that mark on the cells and nets that it uses.
 
 Power grid
 ----------

@@ -43,7 +43,7 @@ def synthesis_report(text):
 # a name that fits no part stops the report rather than being counted as logic.
 PARTS = [
     ("clock tree", r"(clkbuf_|clkload|delaybuf_|sram_clock_buffer_|clock_slew_buffer_|clock_balance_)"),
-    ("repair buffers", r"((place|input|output|wire|load_slew|rebuffer|max_length|max_cap|split|fanout|clone)\d*$|scan_enable_buffer_)"),
+    ("repair buffers", r"((place|input|output|wire|load_slew|rebuffer|max_length|max_cap|split|fanout|clone)\d*$|scan_enable_buffer_|split_\w+_\d+$)"),
     ("hold cells", r"(hold\d+$|scan_hold_buffer_)"),
     ("logic", r"(_\d+_$|.*\$_|.*_gate\.u_cell$)"),
 ]
@@ -58,12 +58,16 @@ def placed_report(text):
 
     count = {part: 0 for part, _ in PARTS}
     count["tie cells"] = 0
+    count["spare cells"] = 0
     macros = 0
     for master, name in instances:
         if master.startswith(PHYSICAL):
             continue
         if master.startswith("fake"):
             macros += 1
+            continue
+        if name.startswith("spare_"):
+            count["spare cells"] += 1
             continue
         if master.startswith(("TIEHI", "TIELO")):
             count["tie cells"] += 1
@@ -74,7 +78,7 @@ def placed_report(text):
         count[part] += 1
 
     print(f"placed cells        {sum(count.values())}")
-    for part in ("logic", "clock tree", "repair buffers", "hold cells", "tie cells"):
+    for part in ("logic", "clock tree", "repair buffers", "hold cells", "tie cells", "spare cells"):
         print(f"{part:<20}{count[part]}")
     print(f"macros              {macros}")
 

@@ -19,23 +19,3 @@ pia,setup_slack_ns,0.027398
 pia,synth_cells,82191
 pia,timed_endpoints,61306
 pia,wire_length_um,563322
-pia_counter_clear,bench_alloc_rate_pct,100
-pia_counter_clear,bench_close_to_fill_cycles,8
-pia_counter_clear,bench_idle_end_ns,8657
-pia_counter_clear,bench_idle_start_ns,6071
-pia_counter_clear,bench_insert_rate_pct,100
-pia_counter_clear,bench_load_end_ns,5958
-pia_counter_clear,bench_load_start_ns,52
-pia_counter_clear,cell_area_um2,13089.3
-pia_counter_clear,core_area_um2,30059.2
-pia_counter_clear,die_area_um2,31606.3
-pia_counter_clear,excepted_endpoints,4
-pia_counter_clear,exceptions,6
-pia_counter_clear,hold_slack_ns,0.00403
-pia_counter_clear,max_delays_ns,11.176
-pia_counter_clear,period_ns,1.176
-pia_counter_clear,power_mw,33.7156
-pia_counter_clear,setup_slack_ns,0.027133
-pia_counter_clear,synth_cells,81895
-pia_counter_clear,timed_endpoints,61306
-pia_counter_clear,wire_length_um,563841
