@@ -175,81 +175,12 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
 
 # SCAN CHAIN HOLD
 # repair_timing -hold times the whole design again for every endpoint, which ran for hours on the
-# 14,434 chain links. Links short of their hold margin get their delay cells here in bulk, a few passes
-# with one timing update each. A link whose two flops sit below the same clock gate takes the smaller
-# margin, since the placement estimate missed such links by at most 9.9 ps against extraction (R07).
-proc clock_gate_of {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver eq ""} { return "" }
-    set master [[$driver getMaster] getName]
-    if {[string match ICG* $master]} { return [$driver getName] }
-    if {![regexp {^(BUF|INV)} $master]} { return "" }
-    set net [[$driver findITerm A] getNet]
-  }
-  return ""
-}
-
-set block [ord::get_db_block]
+# 14,434 chain links, so links short of their hold margin get their delay cells in bulk.
+source $::env(FLOW_DIR)/chain_links.tcl
 set scan_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == SI"]
-set link_margin [dict create]
-set shared 0
-foreach pin $scan_inputs {
-  set margin $::env(HOLD_MARGIN_PS)
-  set capture [[sta::sta_to_db_pin $pin] getInst]
-  set launch ""
-  foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} { set launch [$iterm getInst] }
-  }
-  if {$launch ne "" && [string match SDFH* [[$launch getMaster] getName]]} {
-    set gate [clock_gate_of $capture]
-    if {$gate ne "" && $gate eq [clock_gate_of $launch]} {
-      set margin $::env(SCAN_HOLD_MARGIN_PS)
-      incr shared
-    }
-  }
-  dict set link_margin [get_full_name $pin] $margin
-}
-puts "cts: $shared of [llength $scan_inputs] chain links between flops below one clock gate"
-set hold_cells {}
-foreach cell_delay $::env(HOLD_BUFFERS) { lappend hold_cells [split $cell_delay :] }
-set hold_cells [lsort -real -index 1 $hold_cells]
-set index 0
-foreach pass {1 2 3 4 5} {
-  set short {}
-  foreach pin $scan_inputs {
-    set slack [get_property $pin slack_min]
-    set margin [dict get $link_margin [get_full_name $pin]]
-    if {$slack < $margin} { lappend short [list $pin [expr {$margin - $slack}]] }
-  }
-  puts "cts: pass $pass, [llength $short] chain links short of their hold margin"
-  if {![llength $short]} break
-  # Each link takes the shortest delay cell that covers what it misses, or the longest one as often
-  # as needed first
-  foreach entry $short {
-    lassign $entry pin missing
-    while {$missing > 0} {
-      set choice [lindex $hold_cells end]
-      foreach cell_delay $hold_cells {
-        if {[lindex $cell_delay 1] >= $missing} {
-          set choice $cell_delay
-          break
-        }
-      }
-      lassign $choice cell delay
-      insert_buffer -load_pins $pin -buffer_cell $cell -buffer_name scan_hold_buffer_$index -net_name scan_hold_net_$index
-      incr index
-      set missing [expr {$missing - $delay}]
-    }
-  }
-  estimate_parasitics -placement
-}
-puts "cts: $index delay cells on chain links"
-if {[llength $short]} { error "cts: [llength $short] chain links still short of their hold margin" }
+set link_margin [chain_link_margins $scan_inputs $::env(SCAN_HOLD_MARGIN_PS) $::env(HOLD_MARGIN_PS)]
+set added [pad_chain_links $scan_inputs $link_margin scan_hold_buffer_ scan_hold_net_ -placement]
+puts "cts: $added delay cells on chain links"
 
 # The chain links are settled above with their own margins, so repair_timing leaves them out.
 set_false_path -hold -to $scan_inputs

@@ -72,6 +72,16 @@ set_false_path -hold -from $registers
 repair_timing -hold -hold_margin $::env(PORT_HOLD_MARGIN_PS) -setup_margin $::env(SETUP_MARGIN_PS)
 unset_path_exceptions -hold -from $registers
 
+# CHAIN LINKS ACROSS CLOCK GATES
+# A link between flops below two clock gates depends on two branches of the tree. On R25 one such link
+# went from +10 ps on this estimate to -3.5 ps once routed and extracted, where links below one gate
+# missed by at most 9.9 ps (R07), so links across gates get delay cells to a wider margin here.
+source $::env(FLOW_DIR)/chain_links.tcl
+set margins [chain_link_margins $scan_inputs 0 $::env(CROSS_LINK_HOLD_MARGIN_PS)]
+set margins [dict filter $margins value $::env(CROSS_LINK_HOLD_MARGIN_PS)]
+set added [pad_chain_links $scan_inputs $margins scan_hold_buffer_route_ scan_hold_net_route_ -global_routing]
+puts "grt: $added delay cells on [dict size $margins] chain links across clock gates"
+
 # INCREMENTAL ROUTE
 global_route -start_incremental
 detailed_placement

@@ -75,6 +75,10 @@ SETUP_MARGIN_PS := 10
 # those nets are split by location before repair.
 SPLIT_ROOTS := u_ingress\.i1_tick\[\d+\]
 SPLIT_MAX_LOADS := 32
+# With that tree split, three buffer nets of 73 to 82 loads elsewhere, one of them a select of the
+# free-block link read, were the worst at 297 to 300 ps on the routed and extracted database (R25), so
+# any buffer net over 64 loads is split too.
+SPLIT_ANY_MAX_LOADS := 64
 
 # CLOCK TREE
 CTS_BUFFER := BUFx12_ASAP7_75t_L
@@ -98,6 +102,8 @@ HOLD_MARGIN_PS := 15
 SCAN_HOLD_MARGIN_PS := 10
 # Paths from input ports, 15 ps and the 13 ps that R15 lost on one between estimate and extraction
 PORT_HOLD_MARGIN_PS := 30
+# Chain links between flops below two clock gates, at global route
+CROSS_LINK_HOLD_MARGIN_PS := 20
 # Delay cells for chain links, each with its delay at FF into one scan input
 HOLD_BUFFERS := HB1xp67_ASAP7_75t_L:12 HB2xp67_ASAP7_75t_L:18 HB3xp67_ASAP7_75t_L:24 HB4xp67_ASAP7_75t_L:31
 

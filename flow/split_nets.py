@@ -24,6 +24,7 @@ block = db.getChip().getBlock()
 dbu = block.getDbUnitsPerMicron()
 max_loads = int(setting("SPLIT_MAX_LOADS"))
 root_pattern = re.compile(setting("SPLIT_ROOTS"))
+any_max_loads = int(setting("SPLIT_ANY_MAX_LOADS"))
 
 
 def plain(name):
@@ -75,6 +76,19 @@ for root in roots:
                     stack.append(output_net(load.getInst()))
 if not targets:
     fail(f"no net below {root_pattern.pattern} has more than {max_loads} loads")
+below_roots = len(targets)
+
+# Elsewhere, every buffer net of the placer's trees with more loads than the wider limit. Clock nets
+# and the spares' tie nets are left out.
+for net in block.getNets():
+    if net.getId() in targets or net.isDoNotTouch() or net.getSigType() != "SIGNAL":
+        continue
+    loads = loads_of(net)
+    if len(loads) <= any_max_loads or any(load.getMTerm().getName() == "CLK" for load in loads):
+        continue
+    driver = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+    if len(driver) == 1 and is_buffer(driver[0].getInst()):
+        targets[net.getId()] = net
 
 
 def bisect(loads, parts):
@@ -133,10 +147,11 @@ block.globalConnect(False, False)
 with open(report_path, "w") as report:
     report.write(f"split_roots {len(roots)}\n")
     report.write(f"split_nets {len(targets)}\n")
+    report.write(f"split_nets_below_roots {below_roots}\n")
     report.write(f"split_copies {added}\n")
     for line in lines:
         report.write(line + "\n")
 
 odb.write_db(db, output_db)
-print(f"split_nets: {len(targets)} nets below {len(roots)} root nets split into groups of at most {max_loads} loads, "
-      f"{added} driver copies added")
+print(f"split_nets: {below_roots} nets below {len(roots)} root nets and {len(targets) - below_roots} other buffer nets "
+      f"over {any_max_loads} loads split into groups of at most {max_loads} loads, {added} driver copies added")

@@ -139,9 +139,9 @@ The test command, which CI runs through `.ci/run`:
 
     make -j4 --output-sync=target ci
 
-It runs the reference model's tests, the unit testbenches, the testbench, coverage and mutants under `signoff`, the flow through global placement and scan stitching with its constraint and floorplan checks, and the early sign-off run on the placed database. It also applies the ECO's patches to a copy of the sources and runs the patched model's tests and `signoff/pia_counter_clear.toml`'s lock, design, bench, coverage and mutant checks on that copy. With `-j4` the sign-off function runs go alongside the flow. It took 17 to 21 minutes on a clean clone with an empty HOME (17 min 21 s at 946604c, 18 min 15 s at 1740f99, 20 min 0 s at 35bfe9a beside a full run, and 20 min 31 s at 7d0f386 with the ECO's function checks, beside a partial sign-off of X23).
+It runs the reference model's tests, the unit testbenches, the testbench, coverage and mutants under `signoff`, the flow through global placement and scan stitching with its constraint and floorplan checks (spare islands included), and the early sign-off run on the placed database. With `-j4` the sign-off function runs go alongside the flow. It took 17 min 56 s on a clean clone with an empty HOME at 85d0bda.
 
-`make place` builds the placed database in `build/pia/`. `make signoff` rebuilds release 1.1 to GDS, ECO stage and hand-off views included, and runs the sign-off command with `signoff/pia.toml` and the project's own checks (scan flush, four-state reset, idle power on the workload's VCD, SLVT share, GDS layers, clock report), and then `make clock-power`, which joins the routed tree with sign-off's power by instance and gives the tree's power by kind and depth. It then builds release 1.2's ECO on that database (`make counter-clear`, into `build/counter_clear/`) and runs the same sign-off and own checks on it with `signoff/pia_counter_clear.toml`, one after the other, because each sign-off run takes about 40 GB. `make handoff` writes the views of both, and `make eco-views` copies 1.2's into `views/counter_clear/`. On the project's build machine (15 cores, 48 GB), the release run of 1.2 (R24, `THREADS=8`) took 5 h 14 min from a clean checkout: 3 h 59 min for `make signoff` (1.1 to GDS in 1 h 58 min, its sign-off and own checks in 48 min, the ECO in 20 min and its sign-off and own checks in 53 min, with CI beside it for 18 minutes), 37 and 29 min for `signoff run --release` on the two configurations and 9 min for `make handoff`. The machine's used memory, sampled every 30 s, peaked at 40.8 GB during the ECO's sign-off run, and the largest single process took 23.9 GB. The release run of 1.1 (R22) took 3 h 37 min, with a peak of 39.6 GB. The release run of 1.0 (R17, `THREADS=8`) took 2 h 0 min from a clean checkout to the hand-off views, beside other runs, then 38 min for sign-off and the own checks, 23 min for `signoff run --release` and 4 min for `make handoff`. Its memory was not recorded. R19 and R20, the same `make signoff` on release 1.1's design, took 3 h 11 min and 3 h 24 min from a clean checkout to the end of the own checks, beside CI and tree-stage trials. Used memory peaked at 42.4 GB during R21's sign-off with nothing beside it, so a full run leaves room for little else while `signoff run` works. Results repeat exactly at a fixed thread count, and the committed views hold only at `THREADS=8`, the default. `make handoff` writes the views for chip integration (see the integration notes), and `make views` copies the abstract and the timing models into `views/` after a change that moves them. `build/` is best made a link to a folder outside the checkout.
+`make place` builds the placed database in `build/pia/`. `make signoff` rebuilds the block to GDS, ECO stage and hand-off views included, and runs the sign-off command with `signoff/pia.toml` and the project's own checks (scan flush, four-state reset, idle power on the workload's VCD, SLVT share, GDS layers, clock report), and then `make clock-power`, which joins the routed tree with sign-off's power by instance and gives the tree's power by kind and depth. A sign-off run takes about 40 GB, so little else fits beside it on the project's build machine (15 cores, 48 GB). Results repeat exactly at a fixed thread count, and the committed views hold only at `THREADS=8`, the default. `make spare-plan` maps release 1.2's counter clear onto the spare islands, and `make compare-models` sets the timing models just built against release 1.2's arc by arc (integration notes). `make handoff` writes the views for chip integration (see the integration notes), and `make views` copies the abstract and the timing models into `views/` after a change that moves them. `build/` is best made a link to a folder outside the checkout.
 
 ## Contents
 
@@ -153,9 +153,8 @@ It runs the reference model's tests, the unit testbenches, the testbench, covera
 | `model/` | Python reference model and the case generator |
 | `tests/` | case files, unit testbenches, model tests, bad inputs of the own checks |
 | `constraints/` | SDC for `func` and `shift`, and the chip-level AXI constraints for the timing models |
-| `flow/` | synthesis, floorplan, power grid, placement, scan, clock tree, routing, ECO, GDS and hand-off stages, and the stack-trimming script |
+| `flow/` | synthesis, floorplan, spare cells, power grid, placement, scan, clock tree, routing, ECO, GDS and hand-off stages, the spare plan and model comparison, and the stack-trimming script |
 | `signoff/` | sign-off configuration, locked limits, pending items and the project's own checks |
-| `eco/counter_clear/` | release 1.2's ECO: the RTL, model and testbench patches, and the splice, place, route, timing and picture scripts |
-| `views/` | release 1.1's abstract and timing models, generated by `make views` (1.2's go in `views/counter_clear/`) |
+| `views/` | the release's abstract and timing models, generated by `make views` |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table and records |
