@@ -7,6 +7,7 @@ parser.add_argument("old_trace")
 parser.add_argument("new_trace")
 parser.add_argument("report")
 parser.add_argument("--cell-threshold-ps", type=float, default=2.0)
+parser.add_argument("--move-threshold-ps", type=float, default=10.0)
 args = parser.parse_args()
 
 FIGURES = {"clock_arrival", "data_delay", "arrival", "port_arrival", "slack"}
@@ -178,6 +179,7 @@ if only:
 # JOIN
 results = []
 details = []
+moved_register = {}
 for key in sorted(old_paths, key=lambda key: (list(old_ports).index(key[0]), key[1] != "late", key[2])):
     port, view, edge = key
     old = old_paths[key]
@@ -195,6 +197,7 @@ for key in sorted(old_paths, key=lambda key: (list(old_ports).index(key[0]), key
     if "check" in old and "check" in new:
         check = new["check"][1] - old["check"][1]
     results.append((port, view, edge, old_figure, new_figure, total, clock, data, check))
+    moved_register[(port, view, edge)] = old.get("register") != new.get("register")
     lines = []
     if old.get("register") != new.get("register"):
         lines.append(f"register {old.get('register', '-')} -> {new.get('register', '-')}")
@@ -220,6 +223,35 @@ with open(args.report, "w") as report:
     for port, view, edge, old_figure, new_figure, total, clock, data, check in results:
         report.write(f"{port:18} {view + ' ' + edge:11} {old_figure:9.2f} {new_figure:9.2f} {total:+8.2f} "
                      f"{signed(clock):>8} {signed(data):>8} {signed(check):>8}\n")
+    # CAUSES BY PORT GROUP
+    # A path that moved past the threshold is put down to a new register when its launching or
+    # capturing register changed, else to whichever of clock arrival and data delay moved more.
+    groups = {}
+    for port, view, edge, old_figure, new_figure, total, clock, data, check in results:
+        if abs(total) <= args.move_threshold_ps:
+            continue
+        group = groups.setdefault(port.split("[")[0], {"paths": 0, "low": total, "high": total, "register": 0,
+                                                        "clock": 0, "data": 0, "clock_sum": 0.0, "data_sum": 0.0})
+        group["paths"] += 1
+        group["low"] = min(group["low"], total)
+        group["high"] = max(group["high"], total)
+        group["clock_sum"] += clock or 0.0
+        group["data_sum"] += data or 0.0
+        if moved_register[(port, view, edge)]:
+            group["register"] += 1
+        elif abs(clock or 0.0) >= abs(data or 0.0):
+            group["clock"] += 1
+        else:
+            group["data"] += 1
+    report.write(f"\nCauses of the paths that moved more than {args.move_threshold_ps:.1f} ps, by port group\n\n")
+    report.write(f"{'group':16} {'paths':>5} {'change':>17} {'register':>8} {'clock':>6} {'data':>6} "
+                 f"{'mean clock':>10} {'mean data':>10}\n")
+    for name in sorted(groups):
+        group = groups[name]
+        count = group["paths"]
+        report.write(f"{name:16} {count:5} {group['low']:+8.1f}..{group['high']:+7.1f} {group['register']:8} "
+                     f"{group['clock']:6} {group['data']:6} {group['clock_sum'] / count:+10.1f} "
+                     f"{group['data_sum'] / count:+10.1f}\n")
     for name, lines in details:
         report.write(f"\n{name}\n")
         report.write("".join(f"  {line}\n" for line in lines) if lines else "  no cell or net differs\n")

@@ -356,3 +356,23 @@ Each row is a run that decided something. Timing is at the slow corner (SS, 0.63
      - 0
      - 91,429
      - r24_release_run
+   * - R25
+     - 2426e66
+     - release 1.3's first build (the clear in the RTL, spare cells, the read address split): detailed route with 0 violations, stopped at the ECO stage on hold -3.5 ps at FF on one chain link across two clock gates; worst slew 299.6 ps on three other buffer nets of 73 to 82 loads
+     - +12.4 (after 213 swaps)
+     - 0
+     - -3.5
+     - 0
+     - 0
+     - 91,778 (global route)
+     - r25_r26_release_1_3
+   * - X24
+     - 2426e66
+     - trial sign-off on R25's placed database with the spares: ``structure``, ``equiv``, ``rtl`` passed, and the early run (``sdc``, ``constrained``, ``exceptions``, ``placement``) on its global placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r25_r26_release_1_3

@@ -1,0 +1,129 @@
+R25 and R26: release 1.3, the next base
+=======================================
+
+Release 1.3 rebuilds the block from RTL that holds 1.2's counter clear, with spare cells in the standard-cell area and the slew margin of 1.1 recovered at its cause. R25 was the first build, at 2426e66 in the project's own build folder with ``THREADS=8``. It stopped at the ECO stage on one hold miss, and its routed database showed where the slew still stood. R26 is the build with both fixes (38d6ecc), and the one that is signed off.
+
+Sources
+-------
+
+The fold (08220b4) applied the counter clear's RTL, model and testbench patches exactly as released, so ``rtl/``, ``model/``, ``tb/`` and ``tests/`` are 1.2's patched copy, and the ECO's stages, patches, configuration and views left main. The unit testbench of the configuration slave did not build, since it had no ``aclk_edge``, and it expected 0x010 to be unmapped (85d0bda fixed both). CI then passed on a clean clone with an empty HOME in 17 min 56 s, ``lock`` included, which closes DR-29.
+
+Synthesis of the folded RTL gave 81,895 cells, 14,427 flops and 921 clock gates, so the clear added no register and the chains keep their lengths.
+
+Spare cells
+-----------
+
+``flow/place_spares.py`` runs after the scan swap and before global placement::
+
+    place_spares: 868 spares and 93 tie cells in 31 islands on a 7 x 5 grid (30.3 x 28.4 um), 6 moved off keep-outs and 4 left out, every point within 26.8 um of an island
+
+Six grid points fell on a store bank or its halo, and their islands moved 5.3 to 6.9 um to the nearest clear place in their grid cell. Four cells (two in the ladder channels, two beside the east store banks) have no clear place and no island. The farthest points of the standard-cell area, beside store banks 1 and 3 at the north and south edges, are 26.8 um from an island. Each tie cell has at most 24 loads.
+
+Trial X24 ran sign-off's logic checks on R25's placed database, whose netlist holds the spares, and the early run on its global placement, before any routing::
+
+    PASS  structure    7 of 7 items passed, 27 s
+            note: constant outputs that are listed: 5
+            note: unread inputs that are listed: 102
+    PASS  equiv        6 of 6 items passed, 42 s
+    PASS  rtl          7 of 7 items passed, 1206 s
+            note: not a full proof: 8 of 44654 compare points rest on 20000 random cycles (u_free_blocks.free_count[1], ...)
+    PASS  sdc, constrained, exceptions, placement (early run on 4_place_global.odb)
+
+The spares raised nothing in any of them. Their outputs have no net, so ``structure`` sees no constant output, and ``equiv`` and ``rtl`` compare registers and ports, which the spares do not reach. ``constrained`` finds no endpoint or clock pin on them, since no spare is sequential. Nothing is therefore listed under ``[[allow]]`` for the spares. The listed figures (5 constant outputs and 102 unread inputs) are those of 1.1's configuration.
+
+R25: the first build
+--------------------
+
+R25 split the 22 nets of the tail-count read address tree (from ``u_ingress.i1_tick``) that had more than 32 loads, with 26 driver copies. Placement ended at +17.6 ps at SS (R24: +10.4), the tree at +4.1 ps, and global routing at -2.3 ps with no overflow. Detailed routing ended with 0 violations in 45 minutes.
+
+The ECO stage then stopped::
+
+    eco: 213 threshold swaps, setup 12.4 ps, hold -3.5 ps on the extracted routed database
+    Error: eco.tcl, 95 eco: the swaps leave hold at -3.5352276802887275 ps
+
+Setup before the swaps was +1.4 ps on the extracted wires, where R24 had -30.5 ps, and the stage needed 213 swaps instead of 1,161. The hold miss was there before the swaps. It is one chain link at FF, from ``u_free_blocks.next_block[155][6]`` to the scan input of ``u_tracker.g_auction[3].professional_row[28]``, whose two flops sit below different clock gates, with a capture clock 50.1 ps later than the launch::
+
+    275.9   clock network delay (propagated)
+    313.7 v u_free_blocks.next_block[155][6]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+    331.4 v scan_hold_buffer_179410641/Y (HB1xp67_ASAP7_75t_L)
+    326.0   clock network delay (propagated)
+     -3.5   slack (VIOLATED)
+
+Global routing had given it at least +10 ps, the margin of chain links there, so routing and extraction took 13.5 ps from it. The next worst chain link had +6.0 ps. Links below one gate had missed by at most 9.9 ps in R07, which set their smaller margin. A link across two gates sees both branches of the tree move. The fix (38d6ecc) gives the 1,371 links across two gates delay cells to 20 ps at global route, on top of the existing repairs. The tree stage and the global-route stage now share the link margins and the delay-cell loop in ``flow/chain_links.tcl``.
+
+The worst signal slew on the extracted routed database was 299.6 ps (the larger of the two corners in the flow's own timing), against 312.7 ps on the same figure for R24, whose sign-off then read 310.5 ps at FF. The split nets of the read address were no longer among the worst. Of the 240 signal nets with 40 or more loads, three stood apart at 297.5 to 299.6 ps, and the next was at 251.0 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Driver
+     - Loads
+     - Worst slew (ps)
+   * - ``net4911``
+     - ``BUFx10``, a select of the free-block link read (``i4_link0``, ``a_block``)
+     - 73
+     - 299.6
+   * - ``net3867``
+     - ``BUFx24``, behind ``NOR2`` ``_116834_``
+     - 82
+     - 298.3
+   * - ``net4269``
+     - ``BUFx10``, behind ``NAND2`` ``_091629_``
+     - 75
+     - 297.5
+
+Each is the last net of a placer buffer tree, as the 79-load net of 1.1 was, so the fix is the same split applied to every buffer net over 64 loads, wherever it lies. On R25's scan database that adds 21 nets and 43 driver copies to the 22 nets and 26 copies of the read address. Clock nets, nets into clock pins and the spares' tie nets are left out, and no fanout bound goes into the SDC.
+
+R26: the build with both fixes
+------------------------------
+
+R26 ran at 38d6ecc from the place stage on, in the same build folder, with ``THREADS=8``, from 20:07 to 22:07 for the flow to GDS (placement 12 minutes, the tree 35, global routing 12, detailed routing 53, the ECO, final and GDS stages 6). ``make views`` followed in 12 minutes, and ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from 22:19.
+
+The split took the 22 read address nets and 21 other buffer nets over 64 loads, with 69 driver copies::
+
+    split_nets: 22 nets below 4 root nets and 21 other buffer nets over 64 loads split into groups of at most 32 loads, 69 driver copies added
+
+Placement ended at +18.4 ps at SS and the tree at +4.8 ps, with the tree as R25's (arrivals 515.0 to 578.5 ps on the placement estimate). Global routing gave 399 delay cells to chain links against the 20 ps margin and ended at +8.0 ps of setup and +9.9 ps of hold, with no overflow::
+
+    chain_links: 12803 of 14427 chain links between flops below one clock gate
+    chain_links: pass 1, 399 chain links short of their hold margin
+    grt: 399 delay cells on 1624 chain links across clock gates
+
+The link count is 1,624 and not R25's 1,371 because a link whose scan input is driven by a delay cell of the tree stage is not traced back to its flop, and therefore counts as a link across two gates. 111 of the 399 cells went to such links below one gate (a count by a scratch script on ``7_grt.odb``). Detailed routing ended with 0 violations. On the extracted routed database the ECO stage found no pin within 10% of the slew limit, so the worst signal slew was under 288 ps there, and made 438 threshold swaps for setup::
+
+    setup_before_ps -3.9
+    hold_before_ps 8.6
+    pass 1 swapped 438 setup_ps 17.8
+    setup_after_ps 17.8
+    hold_after_ps 5.5
+
+The final stage reported +17.8 ps of setup at SS and +5.5 ps of hold at FF, registers clocked at 488.4 to 549.7 ps at SS (61.3 ps apart), and 92,525 placed cells. ``flow/check_floorplan.py`` passed on the final database too, so every spare island still holds its mix, fixed, ``dont_touch`` and on its own tie nets after repair, the tree, routing and the ECO stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placed cells (``flow/cell_report.py``)
+     - R24, release 1.1 and 1.2's base
+     - R26
+   * - Logic
+     - 76,815
+     - 76,557
+   * - Clock tree
+     - 4,602
+     - 4,726
+   * - Repair buffers (split copies included in R26)
+     - 4,665
+     - 4,745
+   * - Hold cells: hold repair, delay cells on chain links
+     - 5,029: 3,194, 1,835
+     - 5,234: 3,001, 2,233 (1,834 of the tree stage, 399 of global route)
+   * - Tie cells of the logic
+     - 302
+     - 302
+   * - Spare cells and their tie cells
+     - 
+     - 961
+   * - Total
+     - 91,413
+     - 92,525
