@@ -167,20 +167,20 @@ Before design work started, the architecture plan was reviewed with only the req
      - A spare flop with its clock and data tied low stops the scan swap on its open output, and the timer lists its clock pin as an unclocked register and its data pin as an unconstrained endpoint, so the CI flow check and sign-off's ``constrained`` check fail. A false path on it matches no path, which ``exceptions`` rejects.
      - high
      - No spare flop. The islands hold combinational cells only, and a change that needs a register is a base-layer ECO.
-     - CI floorplan check (no spare is sequential), the CI flow check and early sign-off on the placed database with the spares, sign-off ``constrained`` and ``exceptions`` on the final database
-     - open
+     - CI floorplan check (no spare is sequential), the CI flow check and early sign-off on the placed database with the spares (passed at 38d6ecc), trial X24 (``structure``, ``equiv``, ``rtl``, ``constrained`` with nothing listed for the spares), sign-off ``constrained`` and ``exceptions`` on R26's final database: passed
+     - closed
    * - DR-27
      - Copies of ``u_ingress.i1_tick`` or its decode for each group of auctions are merged again by synthesis, so the 79- and 44-load repair nets come back at 310.5 ps. A design-wide ``set_max_fanout`` would hold every net to it in sign-off, the spares' tie nets included, and a tie net of 76 inputs breaks the tie cell's capacitance limit.
      - high
-     - The nets of the read address tree are split at placement, before repair, found from the tick register by query and divided by location. No design-wide fanout limit. Three tie cells to an island, at most 24 loads each.
-     - placement report ``split_nets.txt``, sign-off ``electrical`` with the worst signal slew at most 294 ps at FF
-     - open
+     - The nets of the read address tree are split at placement, before repair, found from the tick register by query and divided by location, and so is any other buffer net of more than 64 loads (R25 found three near 300 ps). No fanout limit goes into the SDC. Three tie cells to an island, at most 24 loads each.
+     - placement report ``split_nets.txt`` (R26: 43 nets, 69 copies), sign-off ``electrical`` on R26: worst signal slew 241.2 ps at FF, tie nets within their limits
+     - closed
    * - DR-28
      - A mix of a few NAND2 and NOR2 to an island cannot take 1.2's combinational clear (two AND5, four AND4, two NOR3, an AND3, an OR2, two AND2, a NOR2 and three inverters), and a pulse flop in the mix has nothing to stitch.
      - medium
      - The mix is set from a gate-by-gate mapping of 1.2's change and from the netlist's most used functions, with three-, four- and five-input gates, so that the change fits in two neighbouring islands. The flop count stays 14,427.
-     - ``make spare-plan`` (mapping table in the integration notes), CI floorplan check of island count, mix and spacing, scan flush
-     - open
+     - ``make spare-plan`` on R26 (the 16 cells on islands ``x2y1`` and ``x2y0``, table in the integration notes), CI floorplan check of island count, mix and spacing, scan flush on R26 (14,427 flops in chains of 1,803 and 1,804)
+     - closed
    * - DR-29
      - The lock holds 1.2's testbench and cases, so until the fold lands ``signoff lock`` fails at main, and a build of 1.0, 1.1 or 1.2 beside the newer lock fails ``lock``.
      - medium

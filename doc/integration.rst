@@ -1,33 +1,19 @@
 Integration notes
 =================
 
-``pia`` is a flat hard block in ASAP7 on the seven-layer stack (M1 to M7), placed eight times on the chip, once per matching partition. These notes give the chip team what it needs to place, connect, time, test and power it. The ports, formats and registers are in the Inhassoro-PIA interface document and the design behind them in the Inhassoro-PIA specification. All figures below are of release 1.1's deciding run R21 at commit d6d75a7, whose layout the release run R22 at the release commit 35bfe9a repeated byte for byte. They come from its sign-off run, except those of the timing models, the pins and ``scan_en``, which come from ``make handoff`` on its final database.
+``pia`` is a flat hard block in ASAP7 on the seven-layer stack (M1 to M7), placed eight times on the chip, once per matching partition. These notes give the chip team what it needs to place, connect, time, test and power it. The ports, formats and registers are in the Inhassoro-PIA interface document and the design behind them in the Inhassoro-PIA specification. All figures below are of release 1.3's run R26, built with the flow at commit 38d6ecc, whose views are committed in 9112dae. Those of the timing models, the pins and ``scan_en`` come from the hand-off reports of ``make handoff`` on its final database, those of the layout and the clock tree from its flow reports, and the sign-off figures from R26's sign-off run.
 
-Release 1.2
+Release 1.3
 -----------
 
-Release 1.2 adds one register, ``COUNTER_CONTROL`` at 0x010. A write of bit 0 with ``s_axi_wstrb[0]`` high clears the ten event counters on the AXI edge that performs the write, without a core reset, and answers ``OKAY``. A read returns 0 with ``OKAY``. The interface document gives the ordering against counted events, reads and resets (Counter clear). Nothing else changes at the ports: the pins, their order, the outline, the placement and the clock tree are release 1.1's, which sign-off's ``frozen`` check holds. The block was changed by an ECO of 16 cells on 1.1's routed database.
+Release 1.3 is the next base layout. Its function is exactly release 1.2's, with the counter clear (``COUNTER_CONTROL`` at 0x010) now in the RTL, and its outline, pins, pin order and floorplan are 1.1's and 1.2's. The layout is rebuilt by the same flow, with two changes for the chip team:
 
-Release 1.2 is signed off by its release run R24, and its abstract and timing models are in ``views/counter_clear/``. The abstract equals 1.1's. In the timing models, the clock-to-output arcs of ``s_axi_rvalid``, ``s_axi_bvalid``, ``scan_out[7]`` and ``scan_out[4]`` are up to 20.3 ps later at SS than 1.1's (13.1 ps at TT, 9.8 ps at FF). Every other arc moves by 2.9 ps or less. Which of the new cells' wires moved these four outputs was not traced. The figures below are from R24's two sign-off runs. Where 1.2 differs from them, the later sections give 1.1's.
+- Spare cells stand in 31 islands over the standard-cell area (Spare cells below), so that the next functional change can be made in metal alone once the block is on masks.
+- The worst signal slew is 241.2 ps at FF against the Liberty's 320 ps, where 1.1 and 1.2 had 310.5 ps, because the placer's buffer nets of many loads are split by location before repair.
 
-.. list-table::
-   :header-rows: 1
+The timing models change with the new layout. Every arc that moved by more than 10 ps against 1.2's is put down to its cause, by port group, under Timing models. The figures below are of R26, the build that was signed off.
 
-   * - Figure
-     - 1.1 (R24)
-     - 1.2 (R24)
-   * - Setup at SS, hold at FF
-     - +27.4 ps, +4.0 ps
-     - +27.1 ps, +4.0 ps
-   * - Register clock arrivals at SS
-     - 499.2 to 566.3 ps
-     - 499.2 to 566.4 ps
-   * - Power at the workload, IR drop
-     - 33.71 mW, 2.29%
-     - 33.72 mW, 2.29%
-   * - Placed standard cells
-     - 91,413
-     - 91,429
+Release 1.2 added the counter clear by an ECO of 16 cells on 1.1's routed database and changed nothing else at the ports. In its timing models the clock-to-output of ``s_axi_rvalid``, ``s_axi_bvalid``, ``scan_out[7]`` and ``scan_out[4]`` was up to 20.3 ps later at SS than 1.1's. That move is in the data path alone. The ECO wired an input of ``eco_clear_read_hit`` and of ``eco_clear_write_hit`` to the output nets of the ``s_axi_rvalid`` and ``s_axi_bvalid`` registers, 5 to 8 um away, which raised those nets from 3.02 to 5.64 fF and from 3.65 to 5.12 fF, mostly in new wire. The registers' clock-to-output then grew by 13.4 to 14.9 ps and 7.1 to 8.5 ps at SS, and the slower slew added 2.4 to 4.3 ps in the next stage. ``scan_out[7]`` and ``scan_out[4]`` are driven from the same two registers, and the clock arrival at them moved by 0.1 ps (``make trace-arcs`` on R24's two databases).
 
 Outline and pins
 ----------------
@@ -200,7 +186,7 @@ Full scan runs in eight chains from ``scan_in[i]`` to ``scan_out[i]``, shifted o
 
 The scan flop (``SDFH``) has only an inverted output, and each chain therefore inverts once per flop. A flop holds the bit shifted in inverted once for every flop ahead of it in the chain, and patterns must be written for that. ``scan_chains.txt`` lists the flops of each chain by position, as stitched in the scan-inserted netlist ``4_scan.v``.
 
-``scan_en`` is a constant in both timing modes of the block, low in ``func`` and high in ``shift``, so it has no arc in the timing models and the block's sign-off does not time its switching. ``make handoff`` times its switching on the final database with the ``shift`` constraints and their derates (``scan_enable_timing.txt``), as an input that changes at the ``clk`` edge at the pin and reaches 15,348 pins (the 14,427 scan flops and the 921 clock gates). On R21, at SS, the latest of them needs ``scan_en`` 221 ps before a ``clk`` edge at the pin (the ``u_sweep`` unit gate, high in the tree), and the flops hold the old value until 335 ps after it. FF needs 170 and 196 ps. The tester must therefore change ``scan_en`` at least 0.3 ns before a ``clk`` edge and no earlier than 0.4 ns after the one before, which the middle of a 10 ns shift period meets. In capture the tester must hold ``s_axi_aclken`` low, because two AXI clock pulses on adjacent core edges would capture 2.352 ns paths in 1.176 ns. The AXI registers therefore get stuck-at test only.
+``scan_en`` is a constant in both timing modes of the block, low in ``func`` and high in ``shift``, so it has no arc in the timing models and the block's sign-off does not time its switching. ``make handoff`` times its switching on the final database with the ``shift`` constraints and their derates (``scan_enable_timing.txt``), as an input that changes at the ``clk`` edge at the pin and reaches 15,348 pins (the 14,427 scan flops and the 921 clock gates). On R26, at SS, the latest of them needs ``scan_en`` 267 ps before a ``clk`` edge at the pin (the clock gate of ``u_free_blocks.g_tail_auction[11]``), and the flops hold the old value until 351 ps after it. FF needs 183 and 206 ps. The tester must therefore change ``scan_en`` at least 0.3 ns before a ``clk`` edge and no earlier than 0.4 ns after the one before, which the middle of a 10 ns shift period meets. In capture the tester must hold ``s_axi_aclken`` low, because two AXI clock pulses on adjacent core edges would capture 2.352 ns paths in 1.176 ns. The AXI registers therefore get stuck-at test only.
 
 Power
 -----
@@ -248,20 +234,20 @@ In this model the VDD and VSS bumps of each SRAM share its centre. The chip's bu
 .. list-table::
    :header-rows: 1
 
-   * - Figure (R21, TT, workload)
+   * - Figure (R26, TT, workload)
      - Value
    * - Static IR drop, worst rail
-     - 16.00 mV, 2.29% (the block's share of the limit is 3% per rail)
+     - 15.9 mV, 2.27% on VDD (the block's share of the limit is 3% per rail)
    * - Power over the 5,860 ns load window
-     - 33.71 mW
+     - 33.66 mW
    * - of which SRAMs (3 mW each, set in sign-off)
      - 24.08 mW
    * - of which clock, sequential, combinational, leakage
-     - 4.75, 2.03, 2.85, 0.27 mW
+     - 4.69, 2.04, 2.86, 0.24 mW
    * - Standard-cell power, load window
-     - 9.541 mW
+     - 9.483 mW
    * - Standard-cell power, idle window
-     - 1.368 mW (14.3% of load, limit 15%)
+     - 1.338 mW (14.1% of load, limit 15%), of which 0.9 uW in the spare and tie cells
 
 In a hierarchy the static drops of the levels add, so the chip's grid and package take their share of the chip's limit on top of the block's 3%.
 
@@ -277,9 +263,9 @@ Each corner has a late model for setup and an early model for hold, both written
 
 The two files differ only in their clock-to-output tables. Every arc is against the ``clk`` pin and includes the block's clock tree, so the chip times ``clk`` to the pin like any other clock pin. The models were written with 60 ps of slew at ``clk`` (the block's clock slew target) and with no derate.
 
-- Clock-to-output tables were timed again on the flat design at every load point of their axis (2.88 to 184.32 fF), with the late arrival in the late model and the early arrival in the early one. The early model is set 1 ps before the block's earliest path, which covers the table interpolation (0.5 ps at most at 5 fF). Late and early differ by 8 to 15 ps at FF and 15 to 32 ps at SS, which a late table alone would have added to every hold slack at the chip.
+- Clock-to-output tables were timed again on the flat design at every load point of their axis (2.88 to 184.32 fF), with the late arrival in the late model and the early arrival in the early one. The early model is set 1 ps before the block's earliest path, which covers the table interpolation (0.5 ps at most at 5 fF). On R26, late and early differ by 8 to 14 ps at FF and 15 to 28 ps at SS, which a late table alone would have added to every hold slack at the chip.
 - Setup and hold are scalars, from the worst path behind each input. Each input was characterised with the slew that a ``BUFx4_ASAP7_75t_L`` gives on its net. The models count no driver delay, and the chip counts the delay of its driver once, into the pin capacitance.
-- Pin capacitance is the whole capacitance of the block's net on that pin, which the chip's driver sees lumped. This makes the driver delay slightly too long, pessimistic for setup and optimistic for hold by the same amount. Port hold repair now puts a buffer at most inputs. On R21 the models' input hold is at most 0.8 ps below the netlist's at SS, on ``cmd_valid``.
+- Pin capacitance is the whole capacitance of the block's net on that pin, which the chip's driver sees lumped. This makes the driver delay slightly too long, pessimistic for setup and optimistic for hold by the same amount. Port hold repair now puts a buffer at most inputs. On R26 the models' input hold is at most 0.7 ps below the netlist's at SS, on ``s_axi_araddr[3]``.
 - Inputs with no load (83 unused bits of ``cmd_data`` and ``rsp_data``, and 19 AXI address, protection, data and strobe bits that the register map ignores) have no arc.
 - The models carry no derate and no power figures.
 - The SRAMs have a typical view only, and the block's sign-off times them with 10% derates either way. Their share of each path in the models is therefore an estimate at SS and FF.
@@ -289,23 +275,198 @@ Figures of the block at the wrapper loads (5 fF on each output), without derate,
 .. list-table::
    :header-rows: 1
 
-   * - Figure (R21 database, netlist in the wrapper)
+   * - Figure (R26 database, netlist in the wrapper)
      - FF (ps)
      - SS (ps)
    * - Early clock-to-output, over all outputs
-     - 337.2 to 459.7
-     - 574.1 to 767.0
+     - 342.3 to 448.7
+     - 583.6 to 750.1
    * - Late clock-to-output, over all outputs
-     - 348.6 to 477.8
-     - 598.3 to 801.5
+     - 353.9 to 464.7
+     - 608.8 to 782.6
    * - Largest setup before the ``clk`` edge at the pin (``rsp_valid``)
-     - -2.5
-     - 7.5
-   * - Largest hold after the ``clk`` edge at the pin
-     - 217.4 (``fill_ready``)
-     - 350.8 (``rsp_data[125]``)
+     - -12.7
+     - -9.6
+   * - Largest hold after the ``clk`` edge at the pin, ``scan_in`` aside
+     - 209.2 (``fill_ready``)
+     - 341.3 (``rsp_data[125]``)
 
 The hold figures are large because they count the block's clock tree and the 30 ps margin of the port hold repair. The early and late clock-to-output of every output at FF and SS are listed in the model check's report, ``handoff_models.txt``.
+
+Against release 1.2
+~~~~~~~~~~~~~~~~~~~
+
+``make compare-models`` sets the six models against 1.2's (read from fe8c687), every entry of every table. Of 7,848 arcs, 1,727 on 320 pins moved by more than 10 ps at some corner, because the layout is new: the placement, the tree, the scan stitch and the routing are all rebuilt. The largest move is -128.8 ps, on ``scan_out[4]`` at SS. The clock's own insertion (``max_clock_tree_path``) is 15.8 ps shorter at SS (514.3 against 530.0 ps), 7.7 ps at FF and 9.7 ps at TT.
+
+``make trace-arcs`` then timed the paths behind every moved pin at SS on both final databases (R24's ECO database for 1.2, R26's for 1.3), and split each change into the clock arrival at the register and the data delay. A path is put down to a new register where its launching or capturing register changed, and otherwise to whichever part moved more. The FF and TT arcs of the same pins follow the same paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Paths over 10 ps
+     - Change at SS (ps)
+     - New register
+     - Clock
+     - Data
+   * - ``cmd_data``
+     - 189
+     - -43.1 to +63.9
+     - 0
+     - 0
+     - 189
+   * - ``cmd_ready``
+     - 3
+     - +10.7 to +11.7
+     - 0
+     - 0
+     - 3
+   * - ``cmd_valid``
+     - 4
+     - -29.1 to -14.2
+     - 0
+     - 2
+     - 2
+   * - ``fill_data``
+     - 481
+     - -74.2 to +51.1
+     - 0
+     - 113
+     - 368
+   * - ``fill_ready``
+     - 4
+     - -32.9 to +19.3
+     - 3
+     - 1
+     - 0
+   * - ``fill_valid``
+     - 4
+     - +14.2 to +16.1
+     - 0
+     - 0
+     - 4
+   * - ``rsp_data``
+     - 182
+     - -38.6 to +42.2
+     - 0
+     - 11
+     - 171
+   * - ``rsp_ready``
+     - 4
+     - -34.1 to -27.8
+     - 0
+     - 0
+     - 4
+   * - ``rsp_valid``
+     - 3
+     - -38.0 to +13.8
+     - 0
+     - 1
+     - 2
+   * - ``s_axi_araddr``
+     - 36
+     - -36.6 to +37.4
+     - 0
+     - 10
+     - 26
+   * - ``s_axi_aresetn``
+     - 4
+     - -14.8 to +15.5
+     - 0
+     - 0
+     - 4
+   * - ``s_axi_arready``
+     - 4
+     - +20.4 to +20.8
+     - 0
+     - 4
+     - 0
+   * - ``s_axi_arvalid``
+     - 2
+     - -15.7 to -13.4
+     - 1
+     - 0
+     - 1
+   * - ``s_axi_awaddr``
+     - 25
+     - -17.6 to +17.1
+     - 0
+     - 0
+     - 25
+   * - ``s_axi_awready``
+     - 4
+     - +14.2 to +15.3
+     - 0
+     - 4
+     - 0
+   * - ``s_axi_awvalid``
+     - 4
+     - -11.6 to +36.8
+     - 2
+     - 0
+     - 2
+   * - ``s_axi_bready``
+     - 4
+     - -20.9 to +20.1
+     - 0
+     - 0
+     - 4
+   * - ``s_axi_bresp``
+     - 4
+     - -35.1 to -28.1
+     - 0
+     - 0
+     - 4
+   * - ``s_axi_rdata``
+     - 115
+     - -40.9 to +60.2
+     - 0
+     - 54
+     - 61
+   * - ``s_axi_rready``
+     - 4
+     - -21.4 to +21.6
+     - 0
+     - 0
+     - 4
+   * - ``s_axi_rresp``
+     - 4
+     - +21.6 to +24.0
+     - 0
+     - 0
+     - 4
+   * - ``s_axi_wdata``
+     - 32
+     - -28.7 to +32.0
+     - 0
+     - 28
+     - 4
+   * - ``s_axi_wstrb``
+     - 12
+     - -22.5 to +21.7
+     - 0
+     - 12
+     - 0
+   * - ``s_axi_wvalid``
+     - 3
+     - -12.7 to +54.7
+     - 2
+     - 0
+     - 1
+   * - ``scan_in``
+     - 20
+     - -59.9 to +66.9
+     - 20
+     - 0
+     - 0
+   * - ``scan_out``
+     - 23
+     - -128.8 to +16.2
+     - 15
+     - 1
+     - 7
+
+Most moves are in the data path, from the new placement of the port registers and the new buffers and wires to the pins. The clock part moves by up to about 30 ps, because each port register now sits on another branch of the rebuilt tree. The scan ports move most, and their chains now begin and end on other flops, since the stitch follows the new placement (``scan_out[4]`` was launched by ``u_config.s_axi_bvalid`` on ``aclk`` and is now launched by ``g_lane[0].u_lane.stage_valid[0]`` on ``clk``). ``trace_compare_slow.txt`` in the build's reports lists every path with its old and new register and the cells whose delay moved.
 
 Model check
 -----------
@@ -323,34 +484,34 @@ Together these come to 8.5 ps, which we round up to 10 ps. On R07's database a m
 .. list-table::
    :header-rows: 1
 
-   * - Model minus netlist, R21 database (ps)
+   * - Model minus netlist, R26 database (ps)
      - FF
      - TT
      - SS
    * - Input setup
-     - 0.0 to +0.3
+     - 0.0 to +0.2
      - 0.0 to +0.4
      - 0.0 to +0.4
    * - Input hold
-     - -0.5 to -0.1
-     - -0.7 to -0.2
-     - -0.8 to -0.3
+     - -0.4 to -0.1
+     - -0.6 to -0.2
+     - -0.7 to -0.3
    * - Late clock-to-output
-     - -0.4 to +0.2
-     - -0.3 to +0.3
-     - -0.3 to +0.5
+     - -0.2 to +0.2
+     - -0.1 to +0.3
+     - 0.0 to +0.5
    * - Early clock-to-output
-     - -1.4 to -0.8
-     - -1.4 to -0.7
-     - -1.3 to -0.5
+     - -1.2 to -0.8
+     - -1.1 to -0.7
+     - -1.0 to -0.5
    * - AXI setup slack
-     - -4.6 to +0.4
-     - -6.1 to +0.4
-     - -8.5 to +0.3
+     - -4.2 to +0.2
+     - -5.7 to +0.1
+     - -8.1 to 0.0
    * - AXI hold slack
-     - -4.3 to -0.9
-     - -5.4 to -0.8
-     - -7.7 to -0.5
+     - -3.9 to -1.0
+     - -5.1 to -0.8
+     - -7.4 to -0.5
 
 The block's SPEF is read into the wrapper through a copy with its nets and instances renamed into ``u_pia``. With ``read_spef -path u_pia``, OpenSTA leaves every net that crosses the instance boundary without parasitics, because the driver or a load of such a net sits in the wrapper, and the clock net alone then loses 13 ps at FF.
 
@@ -359,12 +520,12 @@ AXI ports at the chip
 
 The models time the AXI ports against ``clk``, but inside the block these ports are registered on ``aclk``, which has two ``clk`` periods. The chip sets ``pia_instances`` to the names of its eight instances and then sources ``pia_chip_axi.sdc``. For each instance this sets a multicycle of 2 for setup and 1 for hold, at the capturing end for the AXI inputs and at the launching end for the AXI outputs, so that every AXI path has 2.352 ns for setup and its hold check on the launching edge. OpenSTA warns that the 19 unconnected AXI inputs are not valid endpoints, since they have no arc. The file is for the models only. With the netlist, the constraints of the block define ``aclk``, which already times these paths.
 
-The wrapper tests the file on the chip's side of each AXI port. The chip's AXI clock is a 2.352 ns clock with the edges of ``aclk``, and the block's budget of 940 ps each way is moved from the block's reference register to the ``clk`` pin by that register's clock arrival (473 ps early and 493 ps late at SS on R21). The AXI setup and hold slacks with the models then match those of the netlist on the ``aclk`` budget of the block, within the figures in the table above.
+The wrapper tests the file on the chip's side of each AXI port. The chip's AXI clock is a 2.352 ns clock with the edges of ``aclk``, and the block's budget of 940 ps each way is moved from the block's reference register to the ``clk`` pin by that register's clock arrival (474 ps early and 495 ps late at SS on R26). The AXI setup and hold slacks with the models then match those of the netlist on the ``aclk`` budget of the block, within the figures in the table above.
 
 Chip constraints and derates
 ----------------------------
 
-- The block's registers and SRAMs see ``clk`` 499 to 566 ps after its pin at SS and 295 to 341 ps at FF (R21 clock report). The chip clock tree must balance them with the chip registers, for instance by giving each ``pia`` clock pin that insertion delay in clock tree synthesis. The models already hold the latency, so timing needs nothing more.
+- The block's registers and SRAMs see ``clk`` 488 to 550 ps after its pin at SS (R26 clock report). At FF they see it 291.5 to 333.2 ps after the pin (R26 clock report). «R26?» The chip clock tree must balance them with the chip registers, for instance by giving each ``pia`` clock pin that insertion delay in clock tree synthesis. The models already hold the latency, so timing needs nothing more.
 - The chip's clock tree must deliver ``clk`` with a slew near the one the models were written with, because they do not scale their arcs with the clock slew.
 - The chip applies derates of 5% early and late to the ``pia`` instances, as the block's sign-off does on all cells and nets, because the models carry none.
 - Hold at the chip is timed with the early models and setup with the late ones, at every corner.
@@ -409,6 +570,163 @@ The abstract and the six timing models of the release are also committed in ``vi
 - The abstract gets pin access in a separate harness, and each model has the ports of the block, an arc for every input with a path and for every output, and clock-to-output that grows from FF to SS.
 - The wrapper comparison above.
 
+Spare cells
+-----------
+
+The standard-cell area holds 868 spare cells and 93 tie cells in 31 islands, so that a functional change after tape-out can be made in the metal and via layers alone. Islands sit on a 7 by 5 grid of 30.3 by 28.4 um over the core. Where a grid point falls on a macro, its halo, a channel or within 8 um of the core edge, the island moves to the nearest clear place in its grid cell. Four grid cells have no clear place and no island (``x1y0`` and ``x1y4`` in the ladder channels, ``x5y0`` and ``x5y4`` beside store banks 1 and 3). Every point of the standard-cell area lies within 26.8 um of an island centre. ``spares.txt`` in the build's reports gives every island's origin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells of each island (all LVT)
+     - Count
+   * - ``INVx1``, ``NAND2x1``, ``NOR2x1``
+     - 3 each
+   * - ``AND2x2``, ``NOR3x1``, ``AND4x1``, ``AO21x1``
+     - 2 each
+   * - ``OR2x2``, ``NAND3x1``, ``AND3x1``, ``AND5x1``, ``OA21x2``, ``AOI21x1``, ``OAI21x1``, ``AO22x1``, ``XOR2x2``, ``XNOR2x2``, ``BUFx6f``
+     - 1 each
+   * - ``TIELOx1``, each tying at most 24 inputs
+     - 3
+
+A spare is named ``spare_<island>_<function>_<n>`` (for example ``spare_x2y1_and4x1_0``), a tie cell ``spare_<island>_tielo_<k>`` and its net ``spare_<island>_tie_<k>``. Every input of a spare is on one of its island's tie nets, and no output has a net. The spares and tie nets carry ``dont_touch`` in the database, which every repair of the flow respects. They are fixed, with a free site beside each for pin access.
+
+A metal-only change uses them as follows. It clears ``dont_touch`` on the spares and tie nets that it takes, moves each taken input from its tie net to its new net, connects the output, and routes only the nets that changed, while every other wire is kept. Its sign-off configuration then has a ``[frozen]`` table whose start is this release's final database and whose ``keep`` holds ``base_layers`` (the same cells in the same places, fill included), ``ports``, ``pins``, ``pin_order`` and ``outline``, so that only metal and via layers may differ. Release 1.2's ECO (fe8c687) has the incremental route with held wires and the route check that such a change needs. A change that needs a register cannot be made this way, since the islands hold no flop.
+
+Release 1.2's change fits. Its 16 cells (two AND5, four AND4, two NOR3, an AND3, an OR2, two AND2, a NOR2 and three inverters) map onto the two islands nearest the configuration registers, as ``make spare-plan`` gives it on R26's final database. The table of 1.2's cells and what each pin reaches is ``flow/spare_plan_counter_clear.txt``, generated from 1.2's ECO database by ``flow/spare_plan_source.py``. Each length is the Manhattan distance from the spare to the centre of the registers that its pin reaches, or to the other spare on a net between two of the 16 cells.
+
+The 16 cells of spare_plan_counter_clear.txt are placed on free spares of islands x2y1 and x2y0. These are the neighbouring islands nearest the centroid of the 2861 configuration registers, at (72.8, 39.0) um, that can hold the change.
+
+.. list-table:: Islands
+   :header-rows: 1
+
+   * - Island
+     - Centre (um)
+     - Distance (um)
+     - Spares taken
+   * - x2y1
+     - 77.8, 44.5
+     - 10.6
+     - 10
+   * - x2y0
+     - 77.8, 16.2
+     - 27.8
+     - 6
+
+Every length is the Manhattan distance from the spare's centre to the centroid of the registers that a pin reaches, or to the other spare for a net between two ECO cells, which is counted at the input that it drives.
+
+.. list-table:: Spares
+   :header-rows: 1
+
+   * - Cell
+     - Function
+     - Island
+     - Spare
+     - Pins (um)
+     - Length (um)
+   * - eco_clear_write_high
+     - AND5x1
+     - x2y1
+     - spare_x2y1_and5x1_0
+     - A 96.3, B 95.8, C 96.0, D 89.2, E 87.0
+     - 464.3
+   * - eco_clear_write_low
+     - AND4x1
+     - x2y1
+     - spare_x2y1_and4x1_0
+     - A 84.6, B 33.6, C 36.1, D 32.1
+     - 186.4
+   * - eco_clear_write_held
+     - NOR3x1
+     - x2y1
+     - spare_x2y1_nor3x1_0
+     - A 33.9, B 98.5, C 95.1
+     - 227.6
+   * - eco_clear_write_hit
+     - AND4x1
+     - x2y1
+     - spare_x2y1_and4x1_1
+     - A 0.5, B 0.4, C 1.7, D 84.5
+     - 87.1
+   * - eco_clear_clear_data
+     - NOR3x1
+     - x2y0
+     - spare_x2y0_nor3x1_0
+     - A 54.6, B 58.8, C 54.1
+     - 167.4
+   * - eco_clear_clear_pulse
+     - AND3x1
+     - x2y1
+     - spare_x2y1_and3x1_0
+     - A 0.8, B 30.5, C 92.9
+     - 124.2
+   * - eco_clear_counter_clear
+     - OR2x2
+     - x2y1
+     - spare_x2y1_or2x2_0
+     - A 1.4, B 110.7, Y 69.7
+     - 181.8
+   * - eco_clear_counter_clear_n
+     - INVx1
+     - x2y1
+     - spare_x2y1_invx1_2
+     - A 0.4, Y 70.1
+     - 70.5
+   * - eco_clear_write_miss
+     - INVx1
+     - x2y1
+     - spare_x2y1_invx1_1
+     - A 0.6
+     - 0.6
+   * - eco_clear_bresp_next
+     - AND2x2
+     - x2y0
+     - spare_x2y0_and2x2_0
+     - A 61.1, B 28.9, Y 51.8
+     - 141.8
+   * - eco_clear_read_high
+     - AND5x1
+     - x2y0
+     - spare_x2y0_and5x1_0
+     - A 18.2, B 19.5, C 19.5, D 12.8, E 17.6
+     - 87.6
+   * - eco_clear_read_low
+     - AND4x1
+     - x2y0
+     - spare_x2y0_and4x1_0
+     - A 7.2, B 15.5, C 24.5, D 24.5
+     - 71.7
+   * - eco_clear_read_held
+     - NOR2x1
+     - x2y0
+     - spare_x2y0_nor2x1_0
+     - A 16.4, B 18.1
+     - 34.6
+   * - eco_clear_read_hit
+     - AND4x1
+     - x2y0
+     - spare_x2y0_and4x1_1
+     - A 0.5, B 0.4, C 2.5, D 14.6
+     - 18.0
+   * - eco_clear_read_miss
+     - INVx1
+     - x2y1
+     - spare_x2y1_invx1_0
+     - A 27.9
+     - 27.9
+   * - eco_clear_rresp_next
+     - AND2x2
+     - x2y1
+     - spare_x2y1_and2x2_1
+     - A 39.7, B 0.5, Y 40.4
+     - 80.6
+   * - Total
+     -
+     -
+     -
+     -
+     - 1972.0
+
 Stack trimming
 --------------
 
@@ -417,14 +735,13 @@ The kit describes nine metal layers. ``flow/trim_stack.py`` writes run-time copi
 Known limits and open items
 ---------------------------
 
-- Release 1.2 (R24) keeps every figure of 1.1 below within the differences in the table above.
-- Sign-off of release 1.1 passes with nothing pending (R21, and the release run R22 on the same layout, with ``--release``). Hold closes with +4.0 ps at FF, on a chain link inside the block, and setup with +27.4 ps at SS.
+- Sign-off of release 1.3 (R26) passes with nothing pending, but its release run has not been made. Hold closes with +5.3 ps at FF, on a chain link inside the block, and setup with +26.3 ps at SS.
 - SRAM timing rests on a typical-only model with 10% derates, so every SRAM path figure at SS and FF is an estimate.
 - The models are of ``func`` only. Their setup and hold do not follow the chip's input slew, and their lumped input capacitance leaves hold slightly optimistic on the heaviest inputs.
 - The chip-level AXI constraints were tested in the wrapper only, against a chip AXI clock without latency.
 - The bumps over each SRAM share its centre in the power model, so the drop must be checked again with the chip's real bump map.
 - ``scan_en`` switching is not in the block's sign-off, only in the report of ``make handoff`` above.
 - DRC ran on 66 of the die's 330 windows. LVS traced metal and vias to every pin, as the kit has no LVS deck and the SRAMs are black boxes.
-- The worst signal slew after routing is 310.5 ps at FF against the Liberty's 320 ps (R21 sign-off), a 3.0% margin, where the flow keeps 10% before routing. The pins over 290 ps are loads of two placement repair buffers in the free-block manager's tail counts (79 and 44 loads), which are SLVT already, so the ECO stage has no faster twin to give them.
-- The largest gap between a model and the netlist in the wrapper is 8.5 ps (the AXI setup slack of ``s_axi_araddr[3]`` at SS) against the 10 ps tolerance.
-- The clock tree is 40 to 44 ps later at SS than release 1.0's (registers at 499 to 566 ps against 460 to 522 ps), the cost of the per-auction clock gates, and the ingress unit gate's enable has +66.3 ps of slack at SS against 1.0's +77.0 ps.
+- The worst signal slew after routing is 241.2 ps at FF against the Liberty's 320 ps (R26 sign-off), where the flow keeps 10% before routing. Placement splits every buffer net of more than 64 loads and the tail-count read address nets of more than 32 loads by location before repair (43 nets with 69 driver copies on R26, listed in ``split_nets.txt``).
+- The largest gap between a model and the netlist in the wrapper is 8.1 ps (the AXI setup slack of ``s_axi_araddr[3]`` at SS) against the 10 ps tolerance.
+- The clock tree is about 28 ps later at SS than release 1.0's (registers at 488 to 550 ps against 460 to 522 ps), the cost of the per-auction clock gates. The ingress unit gate's enable has +97.8 ps of slack at SS, against 1.0's +77.0 ps.

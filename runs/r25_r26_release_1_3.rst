@@ -127,3 +127,67 @@ The final stage reported +17.8 ps of setup at SS and +5.5 ps of hold at FF, regi
    * - Total
      - 91,413
      - 92,525
+
+Sign-off of R26
+---------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran from 22:19 to 22:57 (38 minutes), with the views of 9112dae committed from the same build. Used memory, sampled every 30 s, peaked at 38.7 GB, and the largest process took 23.4 GB::
+
+    PASS  electrical   13 of 13 items passed, 298 s
+    PASS  slack        36 of 36 items passed, 302 s
+    PASS  rebuilt      7 of 7 items passed, 1 s
+    SIGNOFF PASS pia: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    signoff: signoff/pia.toml and every own check passed
+
+``record`` is not applicable in a run with ``--record``, which wrote R26's figures into ``runs/signoff.csv`` in its place. Every own check passed: the scan flush through eight chains of 1,803 to 1,804 flops with 0 misses, the four-state reset on the RTL and the final netlist (0 unknown of 585 samples), SLVT 9.6%, no shape on the removed layers, the clock report, and idle power::
+
+    idle_power: load 9.483 mW, idle 1.338 mW
+    idle_power: 961 spare and tie cells, 0.0009 mW in the load window and 0.0009 mW idle
+    FIGURE idle_power_ratio_pct 14.1
+    FIGURE idle_power_ratio_without_spares_pct 14.10
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.2 (R24, ECO sign-off)
+     - 1.3 (R26)
+   * - Setup at SS / TT / FF, ``func``
+     - +27.1 / +205.8 / +291.8 ps
+     - +26.3 / +207.1 / +286.9 ps
+   * - Setup at SS, ``shift``
+     - +4,628 ps
+     - +4,655.7 ps
+   * - Hold at FF / SS / TT
+     - +4.0 / +7.6 / +6.0 ps
+     - +5.3 / +21.1 / +10.9 ps
+   * - Worst signal slew at FF / TT / SS
+     - 310.5 / 294.4 / 292.1 ps
+     - 241.2 / 239.1 / 256.9 ps
+   * - Worst capacitance at FF
+     - 12.18 fF
+     - 17.22 fF (of 23.04 fF)
+   * - Clock skew at SS, port registers from the mean arrival (``clk``, ``aclk``)
+     - 59.8 ps, 22.9 and 35.8 ps
+     - 48.8 ps, 26.6 and 14.9 ps
+   * - Register and SRAM clock arrivals at SS (own clock report)
+     - 499.2 to 566.4 ps
+     - 487.4 to 549.7 ps
+   * - Power at the workload, IR drop
+     - 33.72 mW, 2.29%
+     - 33.66 mW, 2.27%
+   * - Idle power of the standard cells
+     - 14.3%
+     - 14.1%, 14.10% without the spares
+   * - Wire length, vias
+     - 563,841 um, 923,784
+     - 567,587 um, 934,255
+   * - Placed cells
+     - 91,429
+     - 92,525
+
+The worst hold path at FF and SS is now a chain link inside the free-block manager (``free_map[30]`` to ``free_map[93]``), +5.3 ps at FF. The worst setup path at SS runs from ``u_sweep.class_table[6][0]`` to ``u_ingress.i1_tick[1]``, +26.3 ps. The worst signal slew moved off the split nets to ``_117649_/B`` at SS and ``place4634/A`` at FF.
+
+Not met: the delay cells on chain links are 2,233 against fewer than 2,000, because the global-route pass added 399, 111 of them on links below one gate that already had a delay cell (see the classification above). Not run: the release run from a clean checkout of the release commit, and ``signoff run --release``. ``make handoff`` passed inside ``make views`` (models within 8.1 ps of the netlist, 587 pins agree, ``scan_en`` lead 267 ps and lag 351 ps at SS).
+
+The models were compared with 1.2's by ``make compare-models`` (1,727 of 7,848 arcs on 320 pins moved more than 10 ps, the largest -128.8 ps on ``scan_out[4]`` at SS), and every moved pin was traced at SS on R24's and R26's databases by ``make trace-arcs`` (1,274 paths of 319 ports, integration notes, Timing models).

@@ -376,3 +376,13 @@ Each row is a run that decided something. Timing is at the slow corner (SS, 0.63
      - 
      - 
      - r25_r26_release_1_3
+   * - R26
+     - 38d6ecc
+     - release 1.3's build with the chain-link and split fixes, views at 9112dae: ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` gave SIGNOFF PASS (29 passed) and every own check passed; worst slew 241.2 ps at FF; 2,233 delay cells on chain links
+     - +26.3
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 92,525
+     - r25_r26_release_1_3
