@@ -82,9 +82,9 @@ Before design work started, the architecture plan was reviewed with only the req
    * - DR-12
      - A pro-rata level needs a sizing pass and an allocate pass, so over the level the lanes allocate about one response per lane every two cycles.
      - note
-     - None within the eight macros. Pro rata occurs only at a sweep's last level, and the allocation figure counts the allocate pass, as the specification states.
-     - bench ``workload`` (``alloc_rate_pct`` 100)
-     - closed
+     - None within the eight macros, because each record needs the level's residue count. Pro rata occurs only at a sweep's last level. The miss is listed in ``signoff/pending``.
+     - bench ``workload`` (``alloc_rate_pct`` 50 over the whole level, sizing pass included), unit runs of the sweep with two and four lanes (50 with each)
+     - open
    * - DR-13
      - The kit's register-file model is single-port and ORs writes.
      - note

@@ -162,13 +162,13 @@ The sustained workload of the testbench prints three figures, each as a line ``F
      - Responses accepted per cycle x 100, over a stretch of at least 1,000 cycles in which ``rsp_valid`` is held high and no sweep runs
      - at least 100
    * - ``alloc_rate_pct``
-     - Professional records of a pro-rata level of 512 professional responses, divided by ``LANES`` times the cycles from the beat of its first professional record to the beat of its last, inclusive, x 100, with ``fill_ready`` held high
-     - at least 100
+     - 448 x 100 / (``LANES`` x (S512 - S64)), the worse of the workload's two rounds, with ``fill_ready`` held high. S512 is the span of the round's pro-rata level of 512 professional responses, and S64 that of a reference level of 64 with the same class, tick, side, limit and size range and a quantity scaled to keep it pro rata. A span runs from the ``clk`` edge that accepts the close to the beat of the level's last professional record, so the sizing pass is counted and the fixed latency of a close drops out
+     - at least 100 (missed, 50)
    * - ``close_to_fill_cycles``
      - The largest, over the closes whose best level holds a customer response, of the number of ``clk`` edges from the edge that accepts the close to the first edge at which ``fill_valid`` is sampled high
      - at most 9 (the pipeline above gives 8)
 
-The sizing pass over a pro-rata level is one more read pass of its professional blocks, which the allocation figure does not count. Over such a level the lanes allocate about one response per lane every two cycles.
+The allocation rate is 50 with two lanes and with four, against the requirement of one response per lane per cycle, and the miss is listed in ``signoff/pending``. Every professional of a pro-rata level passes through the lanes twice, once in the sizing pass and once in the allocate pass. The sizing pass cannot be dropped or overlapped. The first record of the level carries its residue lot, and whether it gets one depends on the shares of every professional of the level. The store delivers one block a cycle, and there is no room outside the eight macros to keep a level's shares between the passes, so the level's blocks must be read twice.
 
 Each response in the pro-rata level of the workload is sized to get at least one lot, and therefore sends a record. ``CONFIG_INFO`` gives the lane count to the testbench.
 

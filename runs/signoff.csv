@@ -1,5 +1,5 @@
 name,figure,value
-pia,bench_alloc_rate_pct,100
+pia,bench_alloc_rate_pct,50
 pia,bench_close_to_fill_cycles,8
 pia,bench_idle_end_ns,8657
 pia,bench_idle_start_ns,6071

@@ -185,6 +185,7 @@ module pia_tb;
   longint      pro_first_edge [16];
   longint      pro_last_edge [16];
   longint      pro_records [16];
+  longint      level_close;           // edge that accepted the close of the measured pro-rata level
   bit          case_collect;
   bit [63:0]   case_records [$];
   bit          fill_held;
@@ -1234,7 +1235,7 @@ module pia_tb;
   endfunction
 
   // WORKLOAD
-  task automatic workload_round(output int insert_rate, output int alloc_rate);
+  task automatic workload_round(output int insert_rate, output longint level_span);
     bit [127:0] words [$];
     longint valid_before;
     longint accepted_before;
@@ -1285,18 +1286,54 @@ module pia_tb;
     for (int a = 1; a < 9; a++) post_command(close_word(a));
     post_command(close_word(0));
     wait_commands();
+    level_close = last_close_edge;
     drain();
     if (pro_records[0] != 512) fail($sformatf("pro-rata level sent %0d professional records, expected 512", pro_records[0]));
-    alloc_rate = int'((pro_records[0] * 100) / (longint'(model.lanes) * (pro_last_edge[0] - pro_first_edge[0] + 1)));
-    $display("workload: %0d professional records over beats at edges %0d to %0d with %0d lanes",
-             pro_records[0], pro_first_edge[0], pro_last_edge[0], model.lanes);
+    level_span = pro_last_edge[0] - level_close;
+    $display("workload: %0d professional records, close at edge %0d, last professional record at edge %0d, %0d lanes",
+             pro_records[0], level_close, pro_last_edge[0], model.lanes);
+  endtask
+
+  // PRO-RATA REFERENCE LEVEL
+  // The same level with 64 professionals. Its span from the close to the last professional record
+  // holds the same fixed latency, so the difference of the two spans is the lanes' time for the
+  // other 448 professionals, sizing included.
+  task automatic reference_level(output longint level_span);
+    longint quantity;
+    longint total;
+    int sizes [64];
+
+    total = 0;
+    for (int i = 0; i < 64; i++) begin
+      sizes[i] = 90 + $urandom % 21;
+      total += sizes[i];
+    end
+    quantity = total * 30000 / 51200;
+    post_command(start_word(0, 0, 31, 1, int'(quantity), 900));
+    wait_commands();
+    for (int i = 0; i < 64; i++) post_response(professional_word(0, 5, sizes[i], 1000 + i));
+    wait_responses();
+    wait_edges(16);
+    pro_records[0] = 0;
+    pro_first_edge[0] = 0;
+    pro_last_edge[0] = 0;
+    close_auction(0);
+    level_close = last_close_edge;
+    drain();
+    if (pro_records[0] != 64) fail($sformatf("reference level sent %0d professional records, expected 64", pro_records[0]));
+    level_span = pro_last_edge[0] - level_close;
+    $display("workload: reference level of %0d professional records, close at edge %0d, last professional record at edge %0d",
+             pro_records[0], level_close, pro_last_edge[0]);
   endtask
 
   task automatic test_workload();
     int insert_rate;
-    int alloc_rate;
     int insert_worst;
     int alloc_worst;
+    longint level_span [2];
+    longint reference_span;
+    longint added_cycles;
+    int alloc_rate;
     realtime load_start;
     realtime load_end;
     realtime idle_start;
@@ -1308,14 +1345,12 @@ module pia_tb;
     latency_enforced = 0;
 
     insert_worst = 1000;
-    alloc_worst = 1000;
     @(posedge clk);
     load_start = $realtime;
     for (int round = 0; round < 2; round++) begin
       set_phase($sformatf("workload round %0d", round));
-      workload_round(insert_rate, alloc_rate);
+      workload_round(insert_rate, level_span[round]);
       if (insert_rate < insert_worst) insert_worst = insert_rate;
-      if (alloc_rate < alloc_worst) alloc_worst = alloc_rate;
     end
     load_end = $realtime;
     check_counters();
@@ -1338,6 +1373,22 @@ module pia_tb;
     close_auction(3);
     drain();
     check_read(12'h004);
+
+    // allocation rate over the whole pro-rata level, from the two spans
+    set_phase("workload reference level");
+    reference_level(reference_span);
+    alloc_worst = 1000;
+    for (int round = 0; round < 2; round++) begin
+      added_cycles = level_span[round] - reference_span;
+      if (added_cycles <= 0) begin
+        fail($sformatf("the 512-professional level took %0d cycles, not more than the reference level's %0d", level_span[round], reference_span));
+        added_cycles = 1;
+      end
+      alloc_rate = int'((448 * 100) / (longint'(model.lanes) * added_cycles));
+      $display("workload: round %0d, 448 more professionals took %0d more cycles with %0d lanes",
+               round, added_cycles, model.lanes);
+      if (alloc_rate < alloc_worst) alloc_worst = alloc_rate;
+    end
     check_counters();
 
     $display("FIGURE insert_rate_pct %0d", insert_worst);

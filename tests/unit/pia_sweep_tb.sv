@@ -574,15 +574,15 @@ module pia_sweep_tb;
     endtask
 
     // ALLOCATION RATE
-    // One pro-rata level of 512 professionals, every one sized to get at least one lot.
-    task automatic rate_sweep();
+    // One pro-rata level of the given size, every professional sized to get at least one lot. The span runs
+    // from the edge that takes the close to the beat of the last professional record.
+    task automatic rate_level(int count, output longint span);
         bit rejected;
         int total;
         int pro_first;
         int pro_last;
         int pro_used;
         int wait_cycles;
-        int records;
         response_t item;
 
         @(negedge clk);
@@ -598,7 +598,7 @@ module pia_sweep_tb;
             professionals[t] = {};
         end
         total = 0;
-        for (int i = 0; i < 512; i++) begin
+        for (int i = 0; i < count; i++) begin
             item.size = 1000 + $urandom_range(100);
             item.responder = i;
             item.sequence_number = i;
@@ -625,13 +625,27 @@ module pia_sweep_tb;
             wait_cycles++;
         end
         @(posedge clk);
-        check(received.size() == expected.size(), $sformatf("rate sweep record count %0d, expected %0d", received.size(), expected.size()));
+        check(received.size() == expected.size(), $sformatf("rate level of %0d record count %0d, expected %0d", count, received.size(), expected.size()));
         for (int i = 0; i < expected.size() && i < received.size(); i++) begin
-            check(received[i] == expected[i], $sformatf("rate sweep record %0d is %h, expected %h", i, received[i], expected[i]));
+            check(received[i] == expected[i], $sformatf("rate level of %0d record %0d is %h, expected %h", count, i, received[i], expected[i]));
         end
-        records = 512;
-        $display("FIGURE alloc_rate_pct %0d", records * 100 / (LANES * (last_pro_cycle - first_pro_cycle + 1)));
-        check(records * 100 / (LANES * (last_pro_cycle - first_pro_cycle + 1)) >= 100, "allocation rate");
+        span = last_pro_cycle - close_cycle;
+        $display("rate level: %0d professionals, close at cycle %0d, last professional record at cycle %0d", count, close_cycle, last_pro_cycle);
+    endtask
+
+    // The 448 professionals that the large level adds take the difference of the two spans, sizing pass
+    // included, so the fixed latency of a close drops out.
+    task automatic rate_sweep();
+        longint large_span;
+        longint small_span;
+        longint rate;
+
+        rate_level(512, large_span);
+        rate_level(64, small_span);
+        rate = large_span > small_span ? 448 * 100 / (LANES * (large_span - small_span)) : 0;
+        $display("FIGURE alloc_rate_pct %0d", rate);
+        check(rate >= 100, $sformatf("allocation rate %0d over the whole level: 448 more professionals took %0d more cycles with %0d lanes",
+                                     rate, large_span - small_span, LANES));
     endtask
 
     // MAIN
@@ -668,7 +682,7 @@ module pia_sweep_tb;
         rst <= 1'b0;
         @(posedge clk);
         command_cases();
-        if (stall_percent == 0) begin
+        if ($test$plusargs("rate")) begin
             rate_sweep();
         end
         for (int i = 0; i < auctions_to_run; i++) begin

@@ -21,10 +21,11 @@ gate_files=("$gate_model" "$root/rtl/pia_clock_gate.sv")
 
 build() {
     local name=$1
+    local dir=${build_dir:-$1}
     shift
     if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-INITIALDLY -j 4 --top-module "${name}_tb" \
-            -Mdir "$out/$name" "$@" > "$out/$name.build.log" 2>&1; then
-        echo "MISS $name: build failed, see $out/$name.build.log"
+            -Mdir "$out/$dir" "$@" > "$out/$dir.build.log" 2>&1; then
+        echo "MISS $dir: build failed, see $out/$dir.build.log"
         misses=$((misses + 1))
         return 1
     fi
@@ -100,6 +101,43 @@ if build pia_sweep "$root/tests/unit/pia_sweep_tb.sv" "$root/rtl/pia_sweep.sv" "
         run pia_sweep fail +seed=1 +break=$check
     done
 fi
+
+# ALLOCATION RATE OVER A PRO-RATA LEVEL
+# Listed miss: the sizing pass sends every professional through the lanes before the allocate pass, so
+# the rate over the whole level is 50 with either lane count. Any other failure, or a pass, is a miss.
+run_listed() {
+    local dir=$1
+    local pattern=$2
+    shift 2
+    local log="$out/$dir$(printf '.%s' "${@#+}").log"
+    "$out/$dir/Vpia_sweep_tb" "$@" > "$log" 2>&1
+    local summary
+    summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -n 1)
+    local listed
+    listed=$(grep -c "^FAIL $pattern" "$log")
+    local other
+    other=$(grep '^FAIL ' "$log" | grep -vc "^FAIL $pattern")
+    if [ -z "$summary" ]; then
+        echo "MISS $dir $*: no summary line, see $log"
+        misses=$((misses + 1))
+    elif [ "$listed" -eq 0 ]; then
+        echo "MISS $dir $*: the listed check ($pattern) did not fail, $summary"
+        misses=$((misses + 1))
+    elif [ "$other" -ne 0 ]; then
+        echo "MISS $dir $*: $other failures beside the listed one, see $log"
+        misses=$((misses + 1))
+    else
+        echo "listed $dir $*: $(grep "^FAIL $pattern" "$log" | head -n 1 | cut -c6-)"
+    fi
+}
+
+for lanes in 2 4; do
+    if build_dir=pia_sweep_lanes$lanes build pia_sweep -GLANES=$lanes "$root/tests/unit/pia_sweep_tb.sv" \
+            "$root/rtl/pia_sweep.sv" "$root/rtl/pia_price_tracker.sv" "$root/rtl/pia_lane.sv" \
+            "$root/rtl/pia_fill_out.sv" "${gate_files[@]}"; then
+        run_listed pia_sweep_lanes$lanes "allocation rate" +seed=1 +auctions=0 +rate
+    fi
+done
 
 # CONFIGURATION
 if build pia_config "$root/tests/unit/pia_config_tb.sv" "$root/rtl/pia_config.sv"; then
