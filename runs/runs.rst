@@ -396,3 +396,13 @@ Each row is a run that decided something. Timing is at the slow corner (SS, 0.63
      - 0
      - 91,877
      - r27_chain_link_margins
+   * - F02
+     - 647f0c3
+     - locked testbench with the allocation rate over the whole pro-rata level, ``signoff run --only lock,design,bench`` and ``--only bench --record``: 15 of 15 bench items passed, ``bench_alloc_rate_pct`` 50 (listed in ``signoff/pending``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - f02_allocation_rate

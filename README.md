@@ -6,7 +6,7 @@ Inhassoro-PIA (`pia`) is the price-improvement auction engine of an options matc
 
 ![Spare islands (R27): the 31 islands of spare and tie cells, each marked by a hatched box 5 um wider than the island on every side, with the eight SRAM banks; the other standard cells and the wires are left out (`make readme-picture`)](doc/images/pia_spares.png)
 
-The present release is 1.2 (fe8c687, release run R24). Release 1.3, the next base with the counter clear in the RTL and spare cells for metal-only changes, is built by R27 with the flow at d4a60d7, and its views are committed with R27's records. R27's `make signoff` gave SIGNOFF PASS with every own check passed. Its release run, a clean checkout of the release commit with an empty `build/`, has not been made yet, so 1.3 is not released.
+The present release is 1.2 (fe8c687, release run R24). Release 1.3, the next base with the counter clear in the RTL and spare cells for metal-only changes, is built by R27 with the flow at d4a60d7, and its views are committed with R27's records. R27's `make signoff` gave SIGNOFF PASS with every own check passed. The testbench now measures the allocation rate over the whole pro-rata level, sizing pass included, and gives 50 against the requirement of 100, so the block as it stands is not signed off. The goal is listed in `signoff/pending`, and a full sign-off, which has not been run since, can end SIGNOFF OPEN at best. The miss is in the sweep's architecture, not in the layout, and 1.3 is not released.
 
 ## Releases
 
@@ -52,7 +52,7 @@ The RTL was frozen at 69eb6d5 for release 1.0, and the closure runs after the fr
 
 ## Targets and results
 
-The figures are release 1.3's, from `signoff run signoff/pia.toml` inside `make signoff THREADS=8 SIGNOFF_FLAGS=--record` on R27 (flow at d4a60d7, views from R27 committed with its records), and the own checks ran in the same `make signoff`.
+The figures are release 1.3's, from `signoff run signoff/pia.toml` inside `make signoff THREADS=8 SIGNOFF_FLAGS=--record` on R27 (flow at d4a60d7, views from R27 committed with its records), and the own checks ran in the same `make signoff`. The throughput figures are from F02, the locked testbench alone (`signoff run signoff/pia.toml --only bench --record`), since the allocation rate's window changed after R27. R27's workload gave 100 on the former window, which left out the sizing pass.
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
@@ -79,7 +79,7 @@ The figures are release 1.3's, from `signoff run signoff/pia.toml` inside `make 
 | Bench on RTL, synthesised and final netlists | every run | pass (gate-level from three random starts and all ones) | R27, d4a60d7 |
 | Coverage | 90% of lines and branches | 99.7% lines, 98.8% branches | R27, d4a60d7 |
 | Mutants | 85% of 30, 70% of 20 control | 86.7%, 100% (survivors in Known limits) | R27, d4a60d7 |
-| Insert rate / allocation rate | 100 / 100 | 100 / 100 | R27, d4a60d7 |
+| Insert rate / allocation rate | 100 / 100 | 100 / 50, missed (Known limits) | F02, 647f0c3 |
 | Close to first fill | at most 9 cycles | 8 | R27, d4a60d7 |
 | Die area, outline and pin order | 31,600 to 31,607 um2, as 1.2 | 31,606 um2, abstract byte for byte 1.2's | R27, d4a60d7 |
 | Standard cells | about 48,000 planned, 96,000 at most after synthesis | 81,895 after synthesis, 91,877 placed | R27, d4a60d7 |
@@ -91,7 +91,7 @@ The figures are release 1.3's, from `signoff run signoff/pia.toml` inside `make 
 | Utilisation after routing | none set | 57.4% | R27, d4a60d7 |
 | CI (`.ci/run`, clean clone, empty HOME) | about 20 minutes | 15 min 8 s at 0a5e567, after R27 | 0a5e567 |
 
-Runs are described in `runs/`, whose `signoff.csv` holds R27's figures, which sign-off's `record` check compares. Open items stand in `signoff/pending`, which is empty.
+Runs are described in `runs/`, whose `signoff.csv` holds R27's figures, which sign-off's `record` check compares. Open items stand in `signoff/pending`, which holds one row, the allocation rate.
 
 ## Placed cells
 
@@ -111,6 +111,7 @@ The clock tree stage balances the built tree, and the chains are stitched by clo
 
 ## Known limits
 
+- The allocation rate over a pro-rata level is 50, against one response per lane per cycle, with two lanes and with four (F02). Every professional of the level passes through the lanes twice, in the sizing pass and in the allocate pass, because the first record's residue lot depends on the shares of the whole level and the level's shares cannot be held between the passes. The miss is listed in `signoff/pending`, and the unit runs of the sweep keep it as a listed miss at both lane counts.
 - The worst signal slew is 240.5 ps at FF and 257.7 ps at SS (R27), a 24.8% margin at FF. It rests on the placement split of the buffer nets of many loads, which depends on the placer building the same kind of tree. The flow still keeps its 10% margin before routing and does no repair after it but threshold swaps.
 - The chain-link margins rest on one run's measurement (R26). R27's own gave a worst miss of 6.9 ps within the window below one gate, against R26's 5.5 ps, so the 10 ps margin kept 3.1 ps of guard there rather than the 4 ps it was set for; the worst such link ended at +8.3 ps. Across two gates R27's window gave 15.5 ps, 4.5 ps inside the 20 ps margin. The margins are kept for release 1.3, whose release run must rebuild R27's views.
 - The margins are taken over the links whose estimate lies within 12 ps of the margin. Over all links the worst misses were larger (11.7 ps below one gate, 18.2 ps across two on R27), on links with more slack, which the margin does not protect.
