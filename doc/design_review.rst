@@ -100,7 +100,7 @@ Before design work started, the architecture plan was reviewed with only the req
    * - DR-15
      - A response for auction B, accepted before B's close but held in the response skid buffer during auction A's sweep, reaches I1 only after B's close has stopped inserts again, and is then rejected.
      - high
-     - ``cmd_ready`` stays low after a teardown until every response accepted before it has passed I1.
+     - ``cmd_ready`` stays low until the edge after the teardown. The responses still ahead of I1 then pass it in the next three cycles, before a close accepted at the first chance stops the inserts.
      - bench ``close_race``, case file 16
      - closed
    * - DR-16

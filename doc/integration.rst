@@ -164,7 +164,7 @@ Both resets act synchronously inside the block, and either can be applied alone.
      - AXI channel state, configuration registers (to their reset values)
      - open auctions, ladder, store, counters
 
-The core reset takes effect within three ``clk`` edges after ``rst_n`` falls, and ``cmd_ready`` and ``rsp_ready`` rise within 4 cycles after it rises. ``rst_n`` is timed in the block only as a bound of one ``clk`` period to the synchroniser's first stage, with no hold check. The first AXI transfer may start at the first AXI clock edge after ``s_axi_aresetn`` is sampled high. A transfer in progress on a link when its domain's reset arrives is dropped.
+The core reset takes effect within three ``clk`` edges after ``rst_n`` falls, and ``cmd_ready`` and ``rsp_ready`` rise within 4 cycles after it rises. ``rst_n`` is timed in the block only as a bound of one ``clk`` period to the synchroniser's first stage, with no hold check. When the AXI side may start after its reset is given in the interface document (Resets). A transfer in progress on a link when its domain's reset arrives is dropped.
 
 Scan
 ----

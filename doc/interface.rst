@@ -119,7 +119,7 @@ Commands
 
 A start opens the auction. It is refused, and counted in ``COMMANDS_REJECTED``, when the auction is already open, when the quantity is zero, or when the class rule is not enabled. Opcodes ``00`` and ``11`` are refused the same way and have no other effect.
 
-A close ends the auction and starts its sweep. ``cmd_ready`` falls in the cycle after a close is accepted and stays low until the sweep has been torn down and all responses accepted while it was low have passed the insert check. A close of an auction that is not open is consumed in the same way, sends no fill record, and is counted in ``COMMANDS_REJECTED``. A start accepted while a sweep runs waits behind it, and no start latency is fixed.
+A close ends the auction and starts its sweep. ``cmd_ready`` falls in the cycle after a close is accepted and rises again at the ``clk`` edge after the one at which the sweep's teardown ends. Every response accepted while it was low passes the insert check before a later close stops the inserts. A close of an auction that is not open is consumed in the same way, sends no fill record, and is counted in ``COMMANDS_REJECTED``.
 
 An auction is open from the cycle after its start is accepted until the cycle in which its close is accepted.
 
@@ -175,7 +175,7 @@ Each response accepted at the port gets a sequence number, the count of response
      - the tick's total for the response's type would pass 1,048,575
      - ``REJECT_TOTAL``
 
-A price maps to the lowest tick index ``k`` whose entry ``TICK[t][k]`` equals it, where ``t`` is the class rule's tick table. The tables, class rules and guarantee are read when a response is checked or a close starts its sweep, so a configuration write affects the responses checked and the closes swept after it. A rejected response sends nothing. The store holds 1,024 responses in 256 blocks of four. Each tick keeps one chain of blocks, with its customer blocks ahead of its professional blocks. A block holds responses of only one auction, tick and type, and a response needs a new block only when the tail block of its type is full.
+A price maps to the lowest tick index ``k`` whose entry ``TICK[t][k]`` equals it, where ``t`` is the class rule's tick table. A start reads the class enable, and a close reads ``GUARANTEE`` and its class's guarantee enable, at the ``clk`` edge after the edge that accepts it. A response reads its class's tick table and maximum size at the ``clk`` edge after its transfer or, when the response link is stalled behind a sweep, at a later edge no later than the one at which ``cmd_ready`` rises again. A write performed before that edge applies, and one performed at that edge does not. A rejected response sends nothing. The store holds 1,024 responses in 256 blocks of four. Each tick keeps one chain of blocks, with its customer blocks ahead of its professional blocks. A block holds responses of only one auction, tick and type, and a response needs a new block only when the tail block of its type is full.
 
 Fill records
 ------------
@@ -230,13 +230,13 @@ These rules have the following consequences:
 - The guarantee is taken at each level where the class enables it and the initiator matches, including a level with customers only. It is computed from ``R`` as it stands after the customers of that level.
 - No record is sent for a quantity of zero, so a customer reached when ``R`` is zero, a guarantee of zero, or a professional whose share and residue lot are both zero sends nothing.
 - The residue lots go to the first professionals of the level in time priority, whatever their shares.
-- Best and outward follow the tick index, not the price in the table, and so does the initiator's match against its limit tick.
+- Best and outward follow the tick index, not the price in the table, and so does the initiator's match against its limit tick. Each tick table's entries must therefore not fall as ``k`` rises.
 - A void slot (a response rejected for its total) is skipped by the sweep and is not part of ``P``, but it stays taken until the close.
 
 AXI4-Lite registers
 -------------------
 
-The slave accepts a write address and write data independently, in either order, and performs the write when it holds both. It then answers on B and accepts the next write. It holds one read at a time. When a write and a read are both ready to be performed in the same AXI cycle, the read is performed first and returns the value from before the write. ``s_axi_awprot`` and ``s_axi_arprot`` are ignored. A write to a read-only or unmapped address, or a guarantee above 100, changes nothing and answers ``SLVERR``. A read of an unmapped address returns 0 with ``SLVERR``. Byte strobes select the bytes written.
+The slave accepts a write address and write data independently, in either order, and performs the write when it holds both. It then answers on B and accepts the next write. A write is performed, and takes effect, at the AXI clock edge at which ``s_axi_bvalid`` rises for it. It holds one read at a time. When a write and a read are both ready to be performed in the same AXI cycle, the read is performed first and returns the value from before the write. ``s_axi_awprot`` and ``s_axi_arprot`` are ignored. A write to a read-only or unmapped address, or a guarantee above 100, changes nothing and answers ``SLVERR``. A read of an unmapped address returns 0 with ``SLVERR``. Byte strobes select the bytes written.
 
 .. list-table::
    :header-rows: 1
@@ -260,7 +260,7 @@ The slave accepts a write address and write data independently, in either order,
      - ``STATUS``
      - RO
      - 
-     - bits 15:0 open auctions, bit 16 sweep running, bits 25:17 free blocks
+     - bits 15:0 open auctions, bit ``a`` set while auction ``a`` is open. Bit 16 sweep running, set from the ``clk`` edge after a close is accepted until its teardown ends (also for a close of an auction that is not open). Bits 25:17 free blocks
    * - 0x00C
      - ``CONFIG_INFO``
      - RO
@@ -320,7 +320,7 @@ The slave accepts a write address and write data independently, in either order,
      - ``FILL_RECORDS``
      - RO
      - 0
-     - records sent, end records included
+     - records put into the fill output, end records included, counted before the port takes them
    * - 0x100 + 4c
      - ``CLASS[c]``
      - RW
@@ -330,9 +330,9 @@ The slave accepts a write address and write data independently, in either order,
      - ``TICK[t][k]``
      - RW
      - k
-     - t = 0 to 3, k = 0 to 31: bits 15:0, the price offset of tick ``k`` in table ``t``
+     - t = 0 to 3, k = 0 to 31: bits 15:0, the price offset of tick ``k`` in table ``t``. Entries must not fall as ``k`` rises, and a write is not checked for it
 
-The counters are 32 bits wide, count on ``clk``, wrap, and are cleared by the core reset and by a ``COUNTER_CONTROL`` write. ``ID``, ``STATUS``, ``CONFIG_INFO`` and the counters are read-only, and ``COUNTER_CONTROL`` is write-only. ``RESPONSES_ACCEPTED`` counts all responses accepted at the port and equals ``RESPONSES_INSERTED`` plus the five reject counters once the pipeline is empty. ``SWEEPS`` counts closes of open auctions, those with no responses included. Register bits outside a field are ignored on write and read as zero, and address bits 1:0 are ignored. A ``GUARANTEE`` write is refused when the value that would result from merging the strobed bytes into the register is above 100.
+The counters are 32 bits wide, count on ``clk``, wrap, and are cleared by the core reset and by a ``COUNTER_CONTROL`` write. ``ID``, ``STATUS``, ``CONFIG_INFO`` and the counters are read-only, and ``COUNTER_CONTROL`` is write-only. ``RESPONSES_ACCEPTED`` counts all responses accepted at the port and equals ``RESPONSES_INSERTED`` plus the five reject counters once the pipeline is empty. ``SWEEPS`` counts closes of open auctions, those with no responses included. ``FILL_RECORDS`` runs ahead of the port by the records held in the fill output register and skid buffer, so after a ``COUNTER_CONTROL`` clear the records formed before the clear and taken after it are not counted. Register bits outside a field are ignored on write and read as zero, and address bits 1:0 are ignored. A ``GUARANTEE`` write is refused when bits 6:0 after the merge of the strobed bytes are above 100. Bits 31:7 of the write data are ignored, so a write of 0x80 sets 0.
 
 The class enable bit is checked only when a start is accepted. A later response is still checked against its class's tick table and maximum size, and its close still uses the class's guarantee enable. A refused start leaves an auction that is already open unchanged.
 
@@ -341,7 +341,7 @@ Counter clear
 
 Release 1.2 adds ``COUNTER_CONTROL``, so that software can clear the ten counters (0x040 to 0x064) between trading sessions without a core reset, which would also close every open auction. In release 1.1 the address is unmapped, and a write or read there answers ``SLVERR``.
 
-A write to ``COUNTER_CONTROL`` with bit 0 set and ``s_axi_wstrb[0]`` high clears all ten counters on one ``clk`` edge, exactly once. That edge is the AXI clock edge at which the write is performed, which is also the edge at which ``s_axi_bvalid`` rises for it (the clear edge, C below). The other bits are ignored, and a write with bit 0 clear or with ``s_axi_wstrb[0]`` low changes nothing. Every such write answers ``OKAY``. A read of ``COUNTER_CONTROL`` returns 0 with ``OKAY``. The clear changes nothing else: sequence numbers, ``STATUS``, the configuration, open auctions, the ladder and the pipelines are untouched.
+A write to ``COUNTER_CONTROL`` with bit 0 set and ``s_axi_wstrb[0]`` high clears all ten counters on one ``clk`` edge, exactly once. That edge is the one at which the write is performed (the clear edge, C below). The other bits are ignored, and a write with bit 0 clear or with ``s_axi_wstrb[0]`` low changes nothing. Every such write answers ``OKAY``. A read of ``COUNTER_CONTROL`` returns 0 with ``OKAY``. The clear changes nothing else: sequence numbers, ``STATUS``, the configuration, open auctions, the ladder and the pipelines are untouched.
 
 An event counted at C is lost, and the counter reads 0 after C and counts from the edge after C. ``RESPONSES_ACCEPTED`` counts a response at the second ``clk`` edge after its transfer at the port, so a response transferred at C-2 or earlier is cleared, and one transferred at C-1 or later is counted.
 
@@ -370,7 +370,7 @@ An event counted at C is lost, and the counter reads 0 after C and counts from t
      - Clears at C. Events are counted from the edge after C.
    * - A clear written during the AXI reset
      - Not possible. The write channels are not ready while the AXI reset is in effect.
-   * - A clear performed at the first AXI edge after the AXI reset ends
+   * - The first clear after the AXI reset
      - Clears at C, as any other.
    * - A clear held in the write registers behind an unaccepted B response when the AXI reset arrives
      - Dropped without a response by the AXI reset, and clears nothing.
@@ -401,7 +401,7 @@ Resets
      - AXI channel state, configuration registers (to their reset values)
      - open auctions, ladder, store, counters
 
-The core reset reaches the logic through a two-stage synchroniser, so it takes effect within three ``clk`` edges after ``rst_n`` falls. From then until the core is released, ``cmd_ready``, ``rsp_ready`` and ``fill_valid`` are low, and they come from registers. A transfer that completes in the cycles between ``rst_n`` falling and the reset taking effect is accepted by logic that is not yet in reset, and is then dropped by the reset. ``cmd_ready`` and ``rsp_ready`` rise within 4 cycles after ``rst_n`` rises. While the AXI reset is in effect ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low, and the first AXI transfer may start at the first AXI clock edge after ``s_axi_aresetn`` is sampled high. A transfer in progress on a link when its domain's reset arrives is dropped. Open auctions see the configuration's reset values from the AXI reset on.
+The core reset reaches the logic through a two-stage synchroniser, so it takes effect within three ``clk`` edges after ``rst_n`` falls. From then until the core is released, ``cmd_ready``, ``rsp_ready`` and ``fill_valid`` are low, and they come from registers. A transfer that completes in the cycles between ``rst_n`` falling and the reset taking effect is accepted by logic that is not yet in reset, and is then dropped by the reset. ``cmd_ready`` and ``rsp_ready`` rise within 4 cycles after ``rst_n`` rises. While the AXI reset is in effect ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low, and an AXI valid may rise after the AXI clock edge that samples ``s_axi_aresetn`` high. The readies rise at the next AXI clock edge. A transfer in progress on a link when its domain's reset arrives is dropped. Open auctions see the configuration's reset values from the AXI reset on.
 
 Neither reset stops or shifts the AXI clock, which follows ``s_axi_aclken`` alone.
 
@@ -420,7 +420,7 @@ Where requests meet
    * - A response accepted in the same cycle as its auction's close, or later
      - Rejected as late (``REJECT_CLOSED``).
    * - A response accepted before a close, but held in the response skid buffer or the insert check during another sweep
-     - It takes part in its auction's sweep, because ``cmd_ready`` stays low until it has passed the insert check.
+     - It takes part in its auction's sweep, because it passes the insert check before that close stops the inserts.
    * - A response accepted in the same cycle as its auction's start
      - Rejected as not open.
    * - A command while a sweep runs
@@ -430,7 +430,9 @@ Where requests meet
    * - A close of an auction that is not open
      - No record, ``COMMANDS_REJECTED`` counts it, and ``cmd_ready`` rises after the teardown.
    * - A configuration write that an open auction uses
-     - Tick tables and class rules apply to the responses checked after the write, and the guarantee and class rule to the closes swept after it.
+     - Applies to a start, close or response that reads it after the write is performed, at the edges given under Responses.
+   * - Responses held behind a sweep when the store is full, against the blocks that its teardown frees
+     - They are checked after the teardown and can take those blocks.
    * - AXI write and read of one address in the same AXI cycle
      - The read returns the value from before the write.
    * - A ``COUNTER_CONTROL`` clear and a counted event

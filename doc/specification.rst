@@ -138,7 +138,7 @@ At a level, the sweep runs up to three passes over the tick's chain, one block a
 - Guarantee, one record when the class enables it and the initiator matches the level. ``floor(R * GUARANTEE / 100)`` is computed in a short pipeline in the sweep.
 - Professional pass. When ``R`` is at least the professional total of the level, all professionals fill their sizes in one pass, formed like the customer pass. Otherwise a sizing pass sends all professionals through the lanes with ``Q = R`` and sums the shares, and an allocate pass sends them again, with one residue lot added for each of the first ``Q - sum`` of them in time priority. This happens only at the last level of a sweep, because all earlier levels fill in full.
 
-The sweep then asks the tracker for the next occupied tick outward, or ends. At the end it waits for the lanes to drain, sends the end record, frees all blocks held by the auction in one cycle, clears its 64 occupancy bits, and raises ``cmd_ready`` again once no response accepted while it was low is still waiting ahead of I1. A close of an auction that is not open goes straight to this teardown with no records.
+The sweep then asks the tracker for the next occupied tick outward, or ends. At the end it waits for the lanes to drain, sends the end record, frees all blocks held by the auction in one cycle, clears its 64 occupancy bits, and raises ``cmd_ready`` again at the next edge. At most three responses accepted while ``cmd_ready`` was low are then still ahead of the insert check, in I1, the skid buffer and the input register, and they pass it in the next three cycles, before a close accepted at the first chance stops the inserts. A close of an auction that is not open goes straight to this teardown with no records.
 
 A sweep stalls as a whole when the fill output's skid buffer is full. The stall enable comes from a register, and read data that a stalled stage cannot take is held in flops, because the SRAMs keep read data for one cycle only.
 
