@@ -6,7 +6,7 @@ Inhassoro-PIA (`pia`) is the price-improvement auction engine of an options matc
 
 ![Spare islands (R27): the 31 islands of spare and tie cells, each marked by a hatched box 5 um wider than the island on every side, with the eight SRAM banks; the other standard cells and the wires are left out (`make readme-picture`)](doc/images/pia_spares.png)
 
-The present release is 1.2 (fe8c687, release run R24). Release 1.3, the next base with the counter clear in the RTL and spare cells for metal-only changes, is built by R27 with the flow at d4a60d7, and its views are committed with R27's records. R27's `make signoff` gave SIGNOFF PASS with every own check passed. The testbench now measures the allocation rate over the whole pro-rata level, sizing pass included, and gives 50 against the requirement of 100, so the block as it stands is not signed off. The goal is listed in `signoff/pending`, and a full sign-off, which has not been run since, can end SIGNOFF OPEN at best. The miss is in the sweep's architecture, not in the layout, and 1.3 is not released.
+The present release is 1.2 (fe8c687, release run R24). Release 1.3, the next base with the counter clear in the RTL and spare cells for metal-only changes, is built by R27 with the flow at d4a60d7, and its views are committed with R27's records. R27's `make signoff` gave SIGNOFF PASS with every own check passed. The testbench now measures the allocation rate over the whole pro-rata level, sizing pass included, and gives 50 against the requirement of 100, so the block as it stands is not signed off. The goal is listed in `signoff/pending`, so a full sign-off can end SIGNOFF OPEN at best. R28, a clean rebuild of main from synthesis, gave R27's layout and views byte for byte; its sign-off verdict is not recorded. The miss is in the sweep's architecture, not in the layout, and 1.3 is not released.
 
 ## Releases
 
@@ -21,7 +21,7 @@ Release 1.3 is the next base layout. Its function is exactly release 1.2's, with
 | 1.0 | b0feec7 | release run R17 | first release |
 | 1.1 | 35bfe9a | release run R22 | 34% less standard-cell power at the workload, from clock gates per auction and a rebuilt tree |
 | 1.2 | fe8c687 | release run R24 | counter clear by an ECO of 16 cells on 1.1's layout |
-| 1.3 | not yet | R27 at d4a60d7 (SIGNOFF PASS), release run to come | clear in the RTL, spare cells, slew and chain-link fixes |
+| 1.3 | not yet | R27 at d4a60d7 (SIGNOFF PASS on the former allocation window), rebuilt by R28; the allocation rate is open | clear in the RTL, spare cells, slew and chain-link fixes |
 
 An earlier release is built from its commit in a clean folder of its own with an empty `build/`, by `make signoff` there. The locked testbench and cases are 1.2's from 1.3 on, so a build of an earlier commit beside them would fail sign-off's `lock`, and a folder of its own has no lock to compare. 1.2's `make signoff` rebuilds 1.1, signs it off, makes the ECO on its database and signs that off. The runs and figures of each release are in `runs/` (R12 to R17 for 1.0, R18 to R22 for 1.1, X21 to X23 and R24 for 1.2, R25 to R27 for 1.3).
 
@@ -140,7 +140,7 @@ The test command, which CI runs through `.ci/run`:
 
     make -j4 --output-sync=target ci
 
-It runs the reference model's tests, the unit testbenches, the testbench, coverage and mutants under `signoff`, the flow through global placement and scan stitching with its constraint and floorplan checks (spare islands included), and the early sign-off run on the placed database. With `-j4` the sign-off function runs go alongside the flow. It took 15 min 8 s on a clean clone with an empty HOME at 0a5e567.
+It runs the reference model's tests, the unit testbenches, the testbench, coverage and mutants under `signoff`, the flow through global placement and scan stitching with its constraint and floorplan checks (spare islands included), and the early sign-off run on the placed database. With `-j4` the sign-off function runs go alongside the flow. It took 15 min 8 s on a clean clone with an empty HOME at 0a5e567, and 21 min 36 s at 2a63ce8 and 25 min 52 s at 7b397f2 on a slower machine, each beside R28's flow.
 
 `make place` builds the placed database in `build/pia/`. `make signoff` rebuilds the block to GDS, ECO stage and hand-off views included, and runs the sign-off command with `signoff/pia.toml` and the project's own checks (scan flush, four-state reset, idle power on the workload's VCD, SLVT share, GDS layers, clock report), and then `make clock-power`, which joins the routed tree with sign-off's power by instance and gives the tree's power by kind and depth, and `make chain-link-miss`, which sets every chain link's hold at FF on the global-route estimate against sign-off's extraction, by class, and counts the delay cells on the links. A sign-off run takes about 40 GB, so little else fits beside it on the project's build machine (15 cores, 48 GB). Results repeat exactly at a fixed thread count, and the committed views hold only at `THREADS=8`, the default. `make spare-plan` maps release 1.2's counter clear onto the spare islands, and `make compare-models` sets the timing models just built against release 1.2's arc by arc (integration notes). `make handoff` writes the views for chip integration (see the integration notes), and `make views` copies the abstract and the timing models into `views/` after a change that moves them. `build/` is best made a link to a folder outside the checkout.
 
