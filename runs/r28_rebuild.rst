@@ -41,17 +41,17 @@ Every stage reproduced R27's figures:
      - 16 min
      -
 
-In sign-off, ``rebuilt`` passed 7 of 7 items, so the abstract and the timing models came out byte for byte as the committed views of R27. The final netlist holds 1,667 ``scan_hold_buffer_`` cells. The stages ran 1.7 to 2.7 times longer than on R27's machine. The continuous integration run shared the machine during synthesis and placement and again during detailed routing.
+Sign-off ran for 38 minutes and ended SIGNOFF OPEN, with every check passed but the goal that ``signoff/pending`` lists:
 
 .. code-block:: text
 
    PASS  rebuilt      7 of 7 items passed, 2 s
-   PASS  equiv        6 of 6 items passed, 276 s
-   PASS  lvs          7 of 7 items passed, 423 s
-   PASS  bench        15 of 15 items passed, 990 s
-   PASS  electrical   13 of 13 items passed, 1154 s
    PASS  slack        36 of 36 items passed, 1159 s
-   PASS  corners      11 of 11 items passed, 1162 s
-   PASS  coverage     3 of 3 items passed, 1346 s
+   PASS  gatesim      24 of 24 items passed, 1566 s
+   PASS  mutants      2 of 2 items passed, 2189 s
+   PASS  rtl          7 of 7 items passed, 2287 s
+   OPEN  goals        5 of 6 items passed, 0 s
+           fail bench_alloc_rate_pct: 50 (at least 100) [open: ...]
+   SIGNOFF OPEN pia (not signed off): 27 passed; open: goals; not applicable: lock, frozen, antenna, levels, faults, record
 
-The sign-off run began at 23:04 and had not ended when this record was written, so its verdict, the goals check with the listed allocation rate, and the own checks are not given here.
+``rebuilt`` shows that the abstract and the timing models came out byte for byte as the committed views of R27. ``--record`` wrote the same 20 figures as R27's, so ``runs/signoff.csv`` is unchanged: setup +20.9 ps and hold +6.2 ps, 33.645 mW, 81,895 cells after synthesis. The final netlist holds 1,667 ``scan_hold_buffer_`` cells. ``lock`` had nothing to compare in a clone outside the project's folder. The gate-level runs of the new testbench passed on the synthesised and final netlists. The stages ran 1.7 to 2.7 times longer than on R27's machine, and the continuous integration run shared the machine during synthesis, placement and detailed routing. The own checks that ``make signoff`` runs after the sign-off command had not all ended when this record was written.

@@ -408,10 +408,10 @@ Each row is a run that decided something. Timing is at the slow corner (SS, 0.63
      - f02_allocation_rate
    * - R28
      - 7b397f2
-     - clean rebuild of main from synthesis on a new machine with the whole-level allocation window, ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``: every stage gave R27's figures and sign-off's ``rebuilt`` passed (views byte for byte R27's); the verdict is not recorded
-     - 
-     - 
-     - 
+     - clean rebuild of main from synthesis on a new machine with the whole-level allocation window, ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``: every stage gave R27's figures and SIGNOFF OPEN (27 passed, ``goals`` open on the listed allocation rate), ``rebuilt`` passed (views byte for byte R27's), figures equal to R27's
+     - +20.9
+     - 0
+     - +6.2
      - 0
      - 0
      - 

@@ -6,7 +6,7 @@ Inhassoro-PIA (`pia`) is the price-improvement auction engine of an options matc
 
 ![Spare islands (R27): the 31 islands of spare and tie cells, each marked by a hatched box 5 um wider than the island on every side, with the eight SRAM banks; the other standard cells and the wires are left out (`make readme-picture`)](doc/images/pia_spares.png)
 
-The present release is 1.2 (fe8c687, release run R24). Release 1.3, the next base with the counter clear in the RTL and spare cells for metal-only changes, is built by R27 with the flow at d4a60d7, and its views are committed with R27's records. R27's `make signoff` gave SIGNOFF PASS with every own check passed. The testbench now measures the allocation rate over the whole pro-rata level, sizing pass included, and gives 50 against the requirement of 100, so the block as it stands is not signed off. The goal is listed in `signoff/pending`, so a full sign-off can end SIGNOFF OPEN at best. R28, a clean rebuild of main from synthesis, gave R27's layout and views byte for byte; its sign-off verdict is not recorded. The miss is in the sweep's architecture, not in the layout, and 1.3 is not released.
+The present release is 1.2 (fe8c687, release run R24). Release 1.3, the next base with the counter clear in the RTL and spare cells for metal-only changes, is built by R27 with the flow at d4a60d7, and its views are committed with R27's records. R27's `make signoff` gave SIGNOFF PASS with every own check passed. The testbench now measures the allocation rate over the whole pro-rata level, sizing pass included, and gives 50 against the requirement of 100, so the block as it stands is not signed off. The goal is listed in `signoff/pending`, so a full sign-off can end SIGNOFF OPEN at best. R28, a clean rebuild of main from synthesis, gave R27's layout and views byte for byte, and its sign-off ended SIGNOFF OPEN with every check passed but that goal. The miss is in the sweep's architecture, not in the layout, and 1.3 is not released.
 
 ## Releases
 
