@@ -54,4 +54,4 @@ Sign-off ran for 38 minutes and ended SIGNOFF OPEN, with every check passed but 
            fail bench_alloc_rate_pct: 50 (at least 100) [open: ...]
    SIGNOFF OPEN pia (not signed off): 27 passed; open: goals; not applicable: lock, frozen, antenna, levels, faults, record
 
-``rebuilt`` shows that the abstract and the timing models came out byte for byte as the committed views of R27. ``--record`` wrote the same 20 figures as R27's, so ``runs/signoff.csv`` is unchanged: setup +20.9 ps and hold +6.2 ps, 33.645 mW, 81,895 cells after synthesis. The final netlist holds 1,667 ``scan_hold_buffer_`` cells. ``lock`` had nothing to compare in a clone outside the project's folder. The gate-level runs of the new testbench passed on the synthesised and final netlists. The stages ran 1.7 to 2.7 times longer than on R27's machine, and the continuous integration run shared the machine during synthesis, placement and detailed routing. The own checks that ``make signoff`` runs after the sign-off command had not all ended when this record was written.
+``rebuilt`` shows that the abstract and the timing models came out byte for byte as the committed views of R27. ``--record`` wrote the same 20 figures as R27's, so ``runs/signoff.csv`` is unchanged: setup +20.9 ps and hold +6.2 ps, 33.645 mW, 81,895 cells after synthesis. The final netlist holds 1,667 ``scan_hold_buffer_`` cells. ``lock`` had nothing to compare in a clone outside the project's folder. The gate-level runs of the new testbench passed on the synthesised and final netlists. The stages ran 1.7 to 2.7 times longer than on R27's machine, and the continuous integration run shared the machine during synthesis, placement and detailed routing. The own checks after the sign-off command passed: scan flush through 8 chains of 1,803 to 1,804 flops, four-state reset on the RTL and the netlist, SLVT share, GDS layers, and idle power (1.335 of 9.471 mW, 14,409 of 14,427 flops gated). ``make chain-link-miss``, the last step of ``make signoff``, had not ended when this record was written.
